@@ -16,7 +16,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" $(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)")
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: setup synth outline floorplan place cts route final gds handoff picture signoff own-checks activity check-floorplan ci-flow \
+.PHONY: setup synth outline floorplan place cts route final gds eco handoff picture signoff own-checks activity check-floorplan ci-flow \
   test-sram-list test-check-floorplan test-ci-flow clean
 
 # SRAM LIST
@@ -116,11 +116,38 @@ $(REPORTS)/6_clock.txt: $(RESULTS)/6_final.odb scripts/clock_report.tcl
 gds: final
 	$(ORFS) gds
 
+# ECO
+# Slew, load, setup and hold are repaired again on the routed database with its extracted wires,
+# and the changed nets are routed again. The flow variant eco then gets its own final report and
+# GDS, which are the ones signed off and handed over.
+ECO_RESULTS := $(WORK)/results/asap7/swd/eco
+ECO_REPORTS := $(WORK)/reports/asap7/swd/eco
+ECO_ORFS := $(ORFS) FLOW_VARIANT=eco
+
+eco: $(ECO_RESULTS)/6_final.gds
+	@cat $(ECO_REPORTS)/6_0_eco.txt $(ECO_REPORTS)/6_final_report.txt
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl
+	mkdir -p $(ECO_RESULTS)
+	ln -sfn $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco_in.odb
+	ln -sfn $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco_in.sdc
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco SWD_ECO_SPEF=$(RESULTS)/6_final.spef
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb $(FINAL_HOOKS) $(BUILD)/power/workload_activity.txt
+	$(ECO_ORFS) do-6_report
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=6_final_stage_report SWD_STAGE=6_final
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=6_2_clock_report \
+	  SWD_CLOCK_STAGE=6_final
+	$(ECO_ORFS) do-gds
+
+$(RESULTS)/6_final.odb:
+	$(MAKE) final
+
 # LAYOUT PICTURE
 # The final report's routing view, made small enough to keep in the repository.
 picture: runs/layout_routed.png
 
-runs/layout_routed.png: $(REPORTS)/final_routing.webp.png
+runs/layout_routed.png: $(ECO_REPORTS)/final_routing.webp.png
 	convert $< -resize 480x -colors 32 $@
 
 # WORKLOAD ACTIVITY
@@ -148,12 +175,12 @@ $(ACTIVITY)/workload_activity.txt: design.json $(TRACE_FILES) scripts/vcd_activi
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow fast
 
-handoff: gds
+handoff: eco
 	mkdir -p $(HANDOFF)
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/swd_top.gds
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=7_0_handoff \
+	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/swd_top.gds
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=7_0_handoff \
 	  SWD_HANDOFF=$(HANDOFF) SWD_HANDOFF_SDC="$(SDC_func)"
-	$(foreach corner,$(HANDOFF_CORNERS),$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff_timing.tcl \
+	$(foreach corner,$(HANDOFF_CORNERS),$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff_timing.tcl \
 	  RUN_LOG_NAME_STEM=7_1_handoff_$(corner) SWD_HANDOFF=$(HANDOFF) SWD_HANDOFF_SDC="$(SDC_func)" CORNERS=$(corner) &&) true
 	@ls -l $(HANDOFF)
 
@@ -163,7 +190,7 @@ handoff: gds
 OWN_CHECKS ?= check-floorplan test-sram-list test-check-floorplan
 SIGNOFF_LOG := $(BUILD)/signoff.log
 
-signoff: setup synth floorplan place cts route final gds
+signoff: setup synth floorplan place cts route final eco
 	signoff run -j $(THREADS) --record signoff/swd.toml > $(SIGNOFF_LOG) 2>&1; status=$$?; tail -n 40 $(SIGNOFF_LOG); \
 	  $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
@@ -208,10 +235,10 @@ clean:
 	rm -rf $(WORK) $(BUILD)/setup $(BUILD)/tests
 
 # SCAN, FOUR-STATE AND SLVT CHECKS
-# These cover what the sign-off command does not measure. The netlist checks read the final
-# database once it exists, else the placed one.
+# These cover what the sign-off command does not measure. The netlist checks read the ECO's
+# final database once it exists, else the flow's final one, else the placed one.
 CHECKS_DIR := $(BUILD)/checks
-CHECK_DB = $(if $(wildcard $(RESULTS)/6_final.odb),$(RESULTS)/6_final.odb,$(RESULTS)/3_place.odb)
+CHECK_DB = $(firstword $(wildcard $(ECO_RESULTS)/6_final.odb $(RESULTS)/6_final.odb) $(RESULTS)/3_place.odb)
 CHAIN_REPORT := $(REPORTS)/3_1_scan_chains.txt
 CHECK_OPENROAD := openroad -exit -no_init -threads 4
 

@@ -80,6 +80,14 @@ export POST_CTS_TCL = $(SWD_ROOT)/flow/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SWD_FLOW_SDC = $(SDC_FILE)
 
+# ECO
+# Repair on the routed database reads its extraction. New wires are timed without parasitics
+# until the final report extracts them, hence the margins.
+export SWD_ECO_SLEW_MARGIN = 20
+export SWD_ECO_CAP_MARGIN = 20
+export SWD_ECO_SETUP_MARGIN = 10
+export SWD_ECO_HOLD_MARGIN = 10
+
 # FINAL REPORT
 # The stock drop analysis is replaced by the hook's, which feeds each rail at sign-off's bump
 # points and gives each SRAM its planned power.
