@@ -118,23 +118,41 @@ gds: final
 
 # ECO
 # Slew, load, setup and hold are repaired again on the routed database with its extracted wires,
-# and the changed nets are routed again. The flow variant eco then gets its own final report and
-# GDS, which are the ones signed off and handed over.
-ECO_RESULTS := $(WORK)/results/asap7/swd/eco
-ECO_REPORTS := $(WORK)/reports/asap7/swd/eco
-ECO_ORFS := $(ORFS) FLOW_VARIANT=eco
+# and the changed nets are routed again. Each round is a flow variant with its own final report.
+# The first uses the resizer alone. Since the resizer times the wires that it adds without
+# parasitics, the second starts from the first's extraction and also splits, by location, the
+# wide nets that are still slow. The second round's final report and GDS are the ones signed
+# off and handed over.
+ECO_RESULTS := $(WORK)/results/asap7/swd/eco2
+ECO_REPORTS := $(WORK)/reports/asap7/swd/eco2
+ECO_ORFS := $(ORFS) FLOW_VARIANT=eco2
+ECO1_RESULTS := $(WORK)/results/asap7/swd/eco1
+ACTIVITY_FILE := $(BUILD)/power/workload_activity.txt
+
+# $(1) variant, $(2) results of the database to repair, $(3) settings for the round
+define eco_round
+mkdir -p $(WORK)/results/asap7/swd/$(1)
+ln -sfn $(2)/6_final.odb $(WORK)/results/asap7/swd/$(1)/6_0_eco_in.odb
+ln -sfn $(2)/6_1_fill.sdc $(WORK)/results/asap7/swd/$(1)/6_0_eco_in.sdc
+$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+  SWD_ECO_SPEF=$(2)/6_final.spef $(3)
+endef
 
 eco: $(ECO_RESULTS)/6_final.gds
-	@cat $(ECO_REPORTS)/6_0_eco.txt $(ECO_REPORTS)/6_final_report.txt
+	@cat $(WORK)/reports/asap7/swd/eco1/6_0_eco.txt $(ECO_REPORTS)/6_0_eco.txt $(ECO_REPORTS)/6_final_report.txt
 
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl
-	mkdir -p $(ECO_RESULTS)
-	ln -sfn $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco_in.odb
-	ln -sfn $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco_in.sdc
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco SWD_ECO_SPEF=$(RESULTS)/6_final.spef
+$(ECO1_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl
+	$(call eco_round,eco1,$(RESULTS),SWD_ECO_SPLIT_FANOUT=0)
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb $(FINAL_HOOKS) $(BUILD)/power/workload_activity.txt
+$(ECO1_RESULTS)/6_final.odb: $(ECO1_RESULTS)/6_1_fill.odb $(FINAL_HOOKS) $(ACTIVITY_FILE)
+	$(ORFS) FLOW_VARIANT=eco1 do-6_report
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO1_RESULTS)/6_final.odb flow/eco.tcl
+	$(call eco_round,eco2,$(ECO1_RESULTS))
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb $(FINAL_HOOKS) $(ACTIVITY_FILE)
 	$(ECO_ORFS) do-6_report
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=6_final_stage_report SWD_STAGE=6_final
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=6_2_clock_report \
 	  SWD_CLOCK_STAGE=6_final

@@ -87,6 +87,10 @@ export SWD_ECO_SLEW_MARGIN = 20
 export SWD_ECO_CAP_MARGIN = 20
 export SWD_ECO_SETUP_MARGIN = 10
 export SWD_ECO_HOLD_MARGIN = 10
+# Wide nets on slow paths are split by location when a load's slew exceeds 150 ps.
+export SWD_ECO_SPLIT_FANOUT = 16
+export SWD_ECO_SPLIT_SLEW = 150
+export SWD_ECO_SPLIT_BUFFER = BUFx4f_ASAP7_75t_L
 
 # FINAL REPORT
 # The stock drop analysis is replaced by the hook's, which feeds each rail at sign-off's bump

@@ -62,6 +62,69 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
+# WIDE NETS ON SLOW PATHS
+# The resizer times the wires that it adds without parasitics, so a wide net that it buffered can
+# still be slow once routed and extracted. Each such net on a path within the setup margin is split
+# by location, with one buffer for each group of nearby loads. Off when the fanout limit is 0.
+proc inst_center {pin} {
+  set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc load_groups {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set placed [lmap pin $loads { concat [list $pin] [inst_center $pin] }]
+  set xs [lmap entry $placed { lindex $entry 1 }]
+  set ys [lmap entry $placed { lindex $entry 2 }]
+  set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set y_span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$x_span >= $y_span ? 1 : 2}] $placed]
+  set half [expr {[llength $sorted] / 2}]
+  set lower [lmap entry [lrange $sorted 0 [expr {$half - 1}]] { lindex $entry 0 }]
+  set upper [lmap entry [lrange $sorted $half end] { lindex $entry 0 }]
+  concat [load_groups $lower $limit] [load_groups $upper $limit]
+}
+
+set split_fanout $::env(SWD_ECO_SPLIT_FANOUT)
+set split_nets [dict create]
+if {$split_fanout > 0} {
+  set margin [expr {$::env(SWD_ECO_SETUP_MARGIN) * 1e-12}]
+  foreach path_end [sta::find_timing_paths -path_delay max -slack_max $margin -group_path_count 10000 \
+                      -endpoint_path_count 1 -scene slow] {
+    foreach pin [[$path_end path] pins] {
+      if {[sta::pin_direction $pin] ne "output"} continue
+      set net [get_nets -of_objects $pin]
+      set name [get_full_name $net]
+      if {[dict exists $split_nets $name]} continue
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      if {[llength $loads] < $split_fanout} continue
+      set worst 0.0
+      foreach load $loads {
+        set worst [expr {max($worst, [get_property $load slew_max])}]
+      }
+      if {$worst < $::env(SWD_ECO_SPLIT_SLEW)} continue
+      dict set split_nets $name $net
+    }
+  }
+  set split_buffers 0
+  dict for {name net} $split_nets {
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    foreach group [load_groups $loads $split_fanout] {
+      set xs [lmap pin $group { lindex [inst_center $pin] 0 }]
+      set ys [lmap pin $group { lindex [inst_center $pin] 1 }]
+      set units [[ord::get_db_block] getDbUnitsPerMicron]
+      set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $units}]
+      set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $units}]
+      insert_buffer -net $net -load_pins $group -buffer_cell $::env(SWD_ECO_SPLIT_BUFFER) -location [list $x $y]
+      incr split_buffers
+    }
+  }
+  puts $report [format "%-14s %d nets, %d buffers: %s" "split" [dict size $split_nets] $split_buffers [join [dict keys $split_nets] " "]]
+  record $report "split"
+}
+
 # SLEW AND LOAD
 # The routed wires of a few wide nets (the fill enable, scan enable branches) came out longer
 # than global route's estimate, so slew and load are repaired again on the extracted wires.
