@@ -66,6 +66,7 @@ global_route -start_incremental
 # The resizer times the wires that it adds without parasitics, so a wide net that it buffered can
 # still be slow once routed and extracted. Each such net on a path within the setup margin is split
 # by location, with one buffer for each group of nearby loads. Off when the fanout limit is 0.
+# insert_buffer crashes without a name for the new buffer and net, so both are given.
 proc inst_center {pin} {
   set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -117,7 +118,8 @@ if {$split_fanout > 0} {
       set units [[ord::get_db_block] getDbUnitsPerMicron]
       set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $units}]
       set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $units}]
-      insert_buffer -net $net -load_pins $group -buffer_cell $::env(SWD_ECO_SPLIT_BUFFER) -location [list $x $y]
+      insert_buffer -net $net -load_pins $group -buffer_cell $::env(SWD_ECO_SPLIT_BUFFER) -location [list $x $y] \
+        -buffer_name split -net_name split
       incr split_buffers
     }
   }
