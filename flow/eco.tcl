@@ -197,6 +197,59 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+
+# NEIGHBOURS OF CHANGED CELLS
+# A new cell can leave an untouched neighbour's pin with no access point from its old wires, which
+# stops detailed routing (DRT-1231). The signal nets of cells within reach of a new, resized or
+# moved cell are routed again too, clock nets aside. Off when the reach is 0.
+set reach [expr {round($::env(SWD_ECO_NEIGHBOUR_REACH) * [$block getDbUnitsPerMicron])}]
+set neighbour_nets 0
+if {$reach > 0} {
+  set bucket [expr {20 * $reach}]
+  set near [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_insts $name]} {
+      lassign [dict get $before_insts $name] master location orient
+      if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location && [$inst getOrient] eq $orient} {
+        continue
+      }
+    }
+    set box [$inst getBBox]
+    set area [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    for {set i [expr {[lindex $area 0] / $bucket}]} {$i <= [lindex $area 2] / $bucket} {incr i} {
+      for {set j [expr {[lindex $area 1] / $bucket}]} {$j <= [lindex $area 3] / $bucket} {incr j} {
+        dict lappend near $i,$j $area
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set areas {}
+    for {set i [expr {[$box xMin] / $bucket}]} {$i <= [$box xMax] / $bucket} {incr i} {
+      for {set j [expr {[$box yMin] / $bucket}]} {$j <= [$box yMax] / $bucket} {incr j} {
+        if {[dict exists $near $i,$j]} {
+          lappend areas {*}[dict get $near $i,$j]
+        }
+      }
+    }
+    foreach area $areas {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        if {![dict exists $touched [$net getName]]} {
+          dict set touched [$net getName] $net
+          incr neighbour_nets
+        }
+      }
+      break
+    }
+  }
+}
+
 set rerouted 0
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
@@ -210,13 +263,41 @@ dict for {name data} $before_insts {
     incr removed
   }
 }
-puts $report [format "edits: %d new or resized cells, %d moved, %d removed, %d nets routed again" \
-  [llength $changed_insts] $moved $removed $rerouted]
+puts $report [format "edits: %d new or resized cells, %d moved, %d removed, %d nets routed again (%d for neighbours)" \
+  [llength $changed_insts] $moved $removed $rerouted $neighbour_nets]
 flush $report
 
 # ROUTING
+# A pin left without an access point (DRT-1231) is named only in the log. Its net loses its wires
+# and routing starts again, at most three times.
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
+set access_retries 0
+while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
+                 -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1} message]} {
+  set pin_name ""
+  set log [open $::env(LOG_DIR)/6_0_eco.log]
+  foreach line [split [read $log] "\n"] {
+    regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name
+  }
+  close $log
+  if {$message ne "DRT-1231" || $pin_name eq "" || $access_retries == 3} {
+    error "eco: detailed route stopped: $message $pin_name"
+  }
+  set split_at [string last / $pin_name]
+  set inst [$block findInst [string map {\\ ""} [string range $pin_name 0 [expr {$split_at - 1}]]]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string range $pin_name 0 [expr {$split_at - 1}]]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco: no instance for $pin_name"
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$split_at + 1}] end]] getNet]
+  puts $report "detailed route stopped on $pin_name (DRT-1231), net [$net getName] routed again"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr access_retries
+}
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   repair_antennas
