@@ -121,8 +121,9 @@ gds: final
 # and the changed nets are routed again. Each round is a flow variant with its own final report.
 # The first uses the resizer alone and routes again only the nets that it changed. Since the
 # resizer times the wires that it adds without parasitics, the second starts from the first's
-# extraction and also splits, by location, the wide nets that are still slow, and it routes the
-# changed cells' neighbours again, whose pins a new cell can leave without access (DRT-1231). The second round's final report and GDS are the ones signed
+# extraction and also splits, by location, the wide nets that are still slow. It keeps a site free
+# beside each new cell and routes the changed cells' neighbours again, since a new cell can leave
+# a neighbour's pin without access (DRT-1231). The second round's final report and GDS are the ones signed
 # off and handed over.
 ECO_RESULTS := $(WORK)/results/asap7/swd/eco2
 ECO_REPORTS := $(WORK)/reports/asap7/swd/eco2
@@ -143,7 +144,7 @@ eco: $(ECO_RESULTS)/6_final.gds
 	@cat $(WORK)/reports/asap7/swd/eco1/6_0_eco.txt $(ECO_REPORTS)/6_0_eco.txt $(ECO_REPORTS)/6_final_report.txt
 
 $(ECO1_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl
-	$(call eco_round,eco1,$(RESULTS),SWD_ECO_SPLIT_FANOUT=0 SWD_ECO_NEIGHBOUR_REACH=0)
+	$(call eco_round,eco1,$(RESULTS),SWD_ECO_SPLIT_FANOUT=0 SWD_ECO_NEIGHBOUR_REACH=0 SWD_ECO_PAD_SITES=0)
 
 $(ECO1_RESULTS)/6_final.odb: $(ECO1_RESULTS)/6_1_fill.odb $(FINAL_HOOKS) $(ACTIVITY_FILE)
 	$(ORFS) FLOW_VARIANT=eco1 do-6_report

@@ -93,6 +93,8 @@ export SWD_ECO_SPLIT_SLEW = 150
 export SWD_ECO_SPLIT_BUFFER = BUFx4f_ASAP7_75t_L
 # Nets of cells within this many um of a changed cell are routed again.
 export SWD_ECO_NEIGHBOUR_REACH = 0.5
+# Sites kept free to each side of a new or resized cell.
+export SWD_ECO_PAD_SITES = 1
 
 # FINAL REPORT
 # The stock drop analysis is replaced by the hook's, which feeds each rail at sign-off's bump

@@ -161,6 +161,14 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+
+# A new cell abutting a flop left one of its pins without an access point (DRT-1231), so new and
+# resized cells keep a gap of some sites to each side.
+set pad_sites $::env(SWD_ECO_PAD_SITES)
+if {$pad_sites > 0 && [llength $changed_insts] > 0} {
+  set padded [get_cells [lmap name $changed_insts { string map {[ \\[ ] \\]} $name }]]
+  set_placement_padding -instances $padded -left $pad_sites -right $pad_sites
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
