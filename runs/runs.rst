@@ -6,7 +6,7 @@ synthesized before the freeze (commit cbffb0c with the output queue's timing edi
 frozen RTL from a clean clone, whose outline is 167.94 x 218.16 um. Run clean-1 is ``make signoff`` from a clean
 clone of 5d6d7ea (frozen RTL with the fill-error and reset-retiming changes), to GDS and the sign-off verdict; its
 checkout was moved on to 5b2e5ca before the sign-off step, which changed only the bench, its run list, the pending list
-and documents (``signoff.rst``). Figures are at the slow corner in ``func`` unless a
+and documents (``signoff.rst``). Runs eco1 and eco2 are the two ECO rounds on clean-1's routed database (``eco.rst``). Figures are at the slow corner in ``func`` unless a
 column says otherwise. Hold is at the fast corner. A dash means the stage did not produce the figure.
 
 .. list-table::
@@ -139,3 +139,21 @@ column says otherwise. Hold is at the fast corner. A dash means the stage did no
      - 0
      - 0
      - 13,949 (101,548 cells)
+   * - eco1 (``eco.rst``)
+     - 006ec24 on clean-1
+     - ECO round 1: repair on extracted wires, detailed route (0 violations, 70 min), final report
+     - -27.5
+     - -547.5
+     - +6.9
+     - -
+     - 0
+     - 13,973 (101,727 cells)
+   * - eco2 (``eco.rst``)
+     - 4ab4106 on eco1
+     - ECO round 2: split and repair; detailed route stopped on DRT-1231, its retry not finished
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
