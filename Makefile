@@ -122,8 +122,8 @@ gds: final
 # The first uses the resizer alone and routes again only the nets that it changed. Since the
 # resizer times the wires that it adds without parasitics, the second starts from the first's
 # extraction and also splits, by location, the wide nets that are still slow. It keeps a site free
-# beside each new cell and routes the changed cells' neighbours again, since a new cell can leave
-# a neighbour's pin without access (DRT-1231). The second round's final report and GDS are the ones signed
+# beside each new cell and routes the changed cells' neighbours again. A round fails when detailed
+# routing stops on a pin without access (DRT-1231), as round 2 still does, or leaves violations. The second round's final report and GDS are the ones signed
 # off and handed over.
 ECO_RESULTS := $(WORK)/results/asap7/swd/eco2
 ECO_REPORTS := $(WORK)/reports/asap7/swd/eco2

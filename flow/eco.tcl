@@ -276,43 +276,44 @@ puts $report [format "edits: %d new or resized cells, %d moved, %d removed, %d n
 flush $report
 
 # ROUTING
-# A pin left without an access point (DRT-1231) is named only in the log. Its net loses its wires
-# and routing starts again, at most three times.
+# A pin left without an access point (DRT-1231) is named only in the log, so the round stops with
+# its name. Routing again in the same session is no cure: the stopped call's wires stay behind as
+# violations that no later pass removes.
 global_route -end_incremental
-set access_retries 0
-while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
-                 -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1} message]} {
+set drc_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+if {[catch {detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1} message]} {
   set pin_name ""
   set log [open $::env(LOG_DIR)/6_0_eco.log]
   foreach line [split [read $log] "\n"] {
     regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name
   }
   close $log
-  if {$message ne "DRT-1231" || $pin_name eq "" || $access_retries == 3} {
-    error "eco: detailed route stopped: $message $pin_name"
-  }
-  set split_at [string last / $pin_name]
-  set inst [$block findInst [string map {\\ ""} [string range $pin_name 0 [expr {$split_at - 1}]]]]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string range $pin_name 0 [expr {$split_at - 1}]]]
-  }
-  if {$inst eq "NULL"} {
-    error "eco: no instance for $pin_name"
-  }
-  set net [[$inst findITerm [string range $pin_name [expr {$split_at + 1}] end]] getNet]
-  puts $report "detailed route stopped on $pin_name (DRT-1231), net [$net getName] routed again"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr access_retries
+  puts $report "detailed route stopped: $message $pin_name"
+  close $report
+  error "eco: detailed route stopped: $message $pin_name"
 }
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
+  detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
   incr antenna_rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+
+# The router ends its passes with violations left rather than failing.
+set violations 0
+set drc [open $drc_report]
+foreach line [split [read $drc] "\n"] {
+  if {[string match "violation type:*" $line]} {
+    incr violations
+  }
+}
+close $drc
+puts $report "routing violations after detailed route: $violations"
+if {$violations > 0} {
+  close $report
+  error "eco: $violations routing violations remain ($drc_report)"
+}
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }

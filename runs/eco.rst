@@ -80,20 +80,25 @@ Three changes followed, each run once:
   stopped on the same pin.
 - One site is kept free to each side of every new or resized cell during legalization (largest move 1.3 um). The
   router stopped on the same pin, so the new cells' placement was not the cause either.
-- On this error the round reads the pin's name from the log, destroys that pin's net and calls the router again, at
-  most three times. The second call passed the point where the first had stopped (1,444 violations at half of its
-  first pass, against 721 in the stopped call).
+- On this error the round read the pin's name from the log, destroyed that pin's net and called the router again in
+  the same session. The second call passed the point where the first had stopped, but it began with the 721
+  violations that the stopped call had left and ended its 64 passes with exactly those 721 (328 shorts, 277
+  end-of-line keep-outs, 73 spacing and others), so the stopped call's wires could not be repaired. The round then
+  went on to fillers and wrote its database without an error, since the script did not count the router's
+  violations.
 
-That last run was stopped during the second call's routing, before it finished, so round 2 has no routed database,
-final report or sign-off run yet. Round 1 ran without any of the three steps, so ``make`` runs it with them off.
+The retry is gone. The round now stops with the pin's name on DRT-1231, and fails when the router's report lists any
+violation. The same counting, run alone on this run's report, fails (``eco: 721 routing violations remain``), and on round
+1's report it passes (0). Round 2 therefore still stops in detailed routing, and a cure has to start the router from the database as it
+was before routing, in a new session. Round 1 ran without the first two steps, so ``make`` runs it with them off.
 
 What was run and what was not
 -----------------------------
 
 - Run: round 1 to a routed database with 0 violations and its final report; round 2's repair, legalization and three
-  detailed-routing attempts as described.
-- Not run: round 2 to the end, its final report and GDS, and ``signoff run`` on either round. The sign-off figures of
-  the design remain those of clean-1 (``signoff.rst``). The flow's own timing of round 2 (setup +11.0 ps, hold +10.0 ps)
-  is taken before its new wires were routed and extracted, so it is not a result.
+  detailed-routing attempts as described. The last attempt's database (721 violations) was not used further.
+- Not run: round 2 to a clean routed database, its final report and GDS, and ``signoff run`` on either round. The
+  sign-off figures of the design remain those of clean-1 (``signoff.rst``). The flow's own timing of round 2 (setup
+  +11.0 ps, hold +10.0 ps) is taken before its new wires were routed and extracted, so it is not a result.
 - The cause of the lost pin access is not known. The pin's net was routed in clean-1, and neither rerouting its
   neighbours nor padding the new cells restored it.

@@ -150,7 +150,7 @@ column says otherwise. Hold is at the fast corner. A dash means the stage did no
      - 13,973 (101,727 cells)
    * - eco2 (``eco.rst``)
      - 4ab4106 on eco1
-     - ECO round 2: split and repair; detailed route stopped on DRT-1231, its retry not finished
+     - ECO round 2: split and repair; detailed route stopped on DRT-1231, and a retry in the same session left 721 violations
      - -
      - -
      - -
