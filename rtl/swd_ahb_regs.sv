@@ -1,6 +1,6 @@
 // AHB-Lite slave with the layer registers, status and interrupt.
 module swd_ahb_regs #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic                   hclk,
   input  logic                   hresetn,

@@ -1,6 +1,6 @@
 // Settings and status handshakes between the fabric and core clocks.
 module swd_cdc #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic                   hclk,
   input  logic                   hresetn,

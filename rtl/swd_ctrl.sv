@@ -1,6 +1,6 @@
 // Layer start, settings, retire count, completion and pair counter.
 module swd_ctrl #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

@@ -1,6 +1,6 @@
 // Fill port with address decode and a short write queue for each bank.
 module swd_fill #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -22,6 +22,25 @@ module swd_fill #(
   // Banks 0 to 3 hold nonzeros, 4 and 5 hold bitmaps, and 6 and 7 are reserved.
   localparam logic [7:0] PRESENT = {2'b00, 2'((1 << BM_BANKS) - 1), 4'((1 << NZ_BANKS) - 1)};
 
+  // Built lanes by bank and word bits 7:6. A nonzero word's bit 7 and a bitmap word's bits 7:6 pick
+  // the lane, so words of lanes that are not built are dropped like beats to a missing bank.
+  function automatic logic [31:0] lane_table();
+    logic [31:0] table_bits;
+    table_bits = '0;
+    for (int bank = 0; bank < 6; bank++) begin
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        if (bank < 4) begin
+          table_bits[4 * bank + quarter] = 2 * bank + quarter / 2 < LANES;
+        end else begin
+          table_bits[4 * bank + quarter] = 4 * (bank - 4) + quarter < LANES;
+        end
+      end
+    end
+    return table_bits;
+  endfunction
+
+  localparam logic [31:0] BUILT = lane_table();
+
   logic         ready_q;
   logic         in_valid_q;
   logic [2:0]   in_bank_q;
@@ -40,7 +59,7 @@ module swd_fill #(
   // The beat is taken with the ungated ready, which keeps rst_n off the enable of the wide data. The
   // valid flag is reset anyway.
   assign take_in = fill_valid & ready_q;
-  assign in_drop = ~PRESENT[in_bank_q];
+  assign in_drop = ~BUILT[{in_bank_q, in_word_q[7:6]}];
   assign in_move = in_valid_q & (in_drop | ~full[in_bank_q]);
   assign in_valid_next = take_in | (in_valid_q & ~in_move);
   assign bank_next = take_in ? fill_addr[10:8] : in_bank_q;
@@ -57,8 +76,10 @@ module swd_fill #(
     end
   end
 
+  // The register loads whenever it is free, valid or not, so fill_valid drives no data enable. A held
+  // beat always moves out in a cycle in which ready_q is high.
   always_ff @(posedge clk) begin
-    if (take_in) begin
+    if (ready_q) begin
       in_bank_q <= fill_addr[10:8];
       in_word_q <= fill_addr[7:0];
       in_data_q <= fill_data;

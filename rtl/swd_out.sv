@@ -1,6 +1,6 @@
 // Per-lane output queues whose heads form the pair register.
 module swd_out #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

@@ -1,6 +1,6 @@
 // Top level of the sparse weight decoder.
 module swd_top #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

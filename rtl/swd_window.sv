@@ -1,6 +1,6 @@
 // Four-slot activation window shared by every lane.
 module swd_window #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic                  clk,
   input  logic                  scan_en,
@@ -35,8 +35,10 @@ module swd_window #(
   logic [3:0]       open_slot_next;
 
   // CLOCK GATE
+  // The gate opens on the registered free flag rather than on act_valid, which arrives late from
+  // the port and would have to reach the gate a tree depth ahead of the registers.
   assign write = act_valid & ready_q;
-  assign gate_en = write | retire | ~rst_n;
+  assign gate_en = ready_q | retire | ~rst_n;
 
   swd_clock_gate u_gate (
     .clk     (clk),
