@@ -6,7 +6,7 @@ export DESIGN_NAME = swd_top
 export DESIGN_NICKNAME = swd
 
 export VERILOG_FILES ?= $(addprefix $(SWD_ROOT)/,$(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SWD_ROOT)/design.json))
-export VERILOG_TOP_PARAMS = LANES 8
+export VERILOG_TOP_PARAMS = LANES 6
 export SYNTH_HDL_FRONTEND = slang
 
 # The flow reads the functional constraints with scan_en left free.
@@ -43,6 +43,7 @@ export SYNTH_HIERARCHICAL = 0
 SWD_OUTLINE_MK = $(WORK_HOME)/outline/outline.mk
 -include $(SWD_OUTLINE_MK)
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(SWD_ROOT)/flow/global_route.tcl
 export SWD_UTILIZATION = 0.52
 export SWD_ASPECT = 1.3
 export SWD_KEEPOUT = 30 25
@@ -64,17 +65,21 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SWD_ROOT)/flow/scan_stitch.tcl
 export OR_SEED = 7
 
 # REPAIR
-# Hold is repaired with margin, since the flow repairs both corners in one session.
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired with margin. In run clean-1 the worst hold path lost 10.4 ps from global to
+# detailed route, and sign-off read it 2.8 ps worse than the flow on the same database.
+export HOLD_SLACK_MARGIN = 15
 # Slew and load are repaired with margin before detailed routing, whose wires came out longer
-# than global route's estimate on high-fanout nets.
-export SLEW_MARGIN = 20
+# than global route's estimate on high-fanout nets (up to 32% more slew in run clean-1).
+export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
 
 # CLOCK TREE
 # The tree is built of LVT BUFx12 alone. Timing is repaired in the hook, after the constraints
 # are read again with the tree's latency.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Gated branches were clocked up to 106 ps ahead of the ungated registers in run clean-1, since
+# the builder counted a clock gate as a sink. Balancing levels gives both the same depth.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list $(CTS_BUF_LIST)
 export PRE_CTS_TCL = $(SWD_ROOT)/flow/cts_setup.tcl
 export POST_CTS_TCL = $(SWD_ROOT)/flow/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -85,11 +85,14 @@ foreach inst [$block getInsts] {
 }
 
 # CHAIN ORDER
-# Each domain is cut into vertical stripes of equal count, one chain a stripe, ordered
-# bottom to top. A chain never ends on a synchronizer's first stage.
+# Each domain is cut into vertical stripes of equal count, one chain a stripe. Within a stripe
+# the flops are grouped by the clock net at their pin, then ordered bottom to top, so that a
+# hop rarely crosses from one gated branch to another, whose arrivals differ most. A chain never
+# ends on a synchronizer's first stage.
 proc location {inst} {
   set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [$inst getName] $inst
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [$inst getName] $inst \
+    [[[$inst findITerm CLK] getNet] getName]
 }
 
 set chains {}
@@ -103,7 +106,8 @@ dict for {domain count} $chains_by_domain {
   for {set stripe 0} {$stripe < $count} {incr stripe} {
     set first [expr {$stripe * $total / $count}]
     set last [expr {($stripe + 1) * $total / $count - 1}]
-    set chain [lmap entry [lsort -integer -index 1 [lrange $members $first $last]] {lindex $entry 3}]
+    set stripe_members [lsort -index 4 [lsort -integer -index 1 [lrange $members $first $last]]]
+    set chain [lmap entry $stripe_members {lindex $entry 3}]
     for {set tries 0} {[dict exists $first_stages [[lindex $chain end] getName]]} {incr tries} {
       if {$tries >= [llength $chain]} {
         utl::error FLW 932 "Chain $chain_index holds only synchronizer first stages"
