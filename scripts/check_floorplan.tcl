@@ -189,7 +189,8 @@ foreach inst $macros {
   }
   dict set halves $kind$index $half $inst
 }
-verdict [expr {[llength $macros] == 12 && [dict size $halves] == 6}] "[llength $macros] SRAMs in [dict size $halves] banks"
+# Six lanes build three nonzero and two bitmap banks.
+verdict [expr {[llength $macros] == 10 && [dict size $halves] == 5}] "[llength $macros] SRAMs in [dict size $halves] banks"
 proc pin_edge {inst} {
   set box [$inst getBBox]
   set pin [[$inst findITerm {addr_in[0]}] getBBox]
@@ -231,6 +232,16 @@ dict for {bank pair} $halves {
 if {[llength $lowest_nonzero] && [llength $highest_bitmap]} {
   verdict [expr {[tcl::mathfunc::min {*}$lowest_nonzero] > [tcl::mathfunc::max {*}$highest_bitmap]}] \
     "nonzero banks nz0 to nz2 above the bitmap banks"
+}
+
+# The bitmap banks take the west end of the lower row, so the place under nz2 opens east.
+if {[dict exists $halves nz2 lo] && [dict exists $halves bm0 hi] && [dict exists $halves bm1 hi]} {
+  set bitmap_east [expr {max([[[dict get $halves bm0 hi] getBBox] xMax], [[[dict get $halves bm1 hi] getBBox] xMax])}]
+  set nz2_west [[[dict get $halves nz2 lo] getBBox] xMin]
+  verdict [expr {$bitmap_east <= $nz2_west}] [format "bitmap banks end at %.2f um, west of nz2 at %.2f um" \
+    [um $bitmap_east] [um $nz2_west]]
+} else {
+  verdict 0 "banks nz2, bm0 and bm1 present"
 }
 foreach inst $macros {
   set box [$inst getBBox]

@@ -19,7 +19,7 @@ FIRST_STRAP = {"VSS": CORE_MARGIN + 2.0 + 0.5, "VDD": CORE_MARGIN + 2.0 + 5.4 + 
 ROW_PITCH = 21.6
 FIRST_ROW = 10.8
 BUMP_PITCH = 43.2
-DIE = (167.94, 218.16)      # outline at the RTL freeze
+DIE = (150.12, 194.94)      # outline at the RTL freeze
 EDGE = 3.0                  # no point this close to the core's edge
 
 

@@ -109,14 +109,12 @@ sources.VDD = [
   ["M9", 95.38, 4.8], ["M9", 95.38, 10.8], ["M9", 95.38, 16.8],
   ["M9", 106.18, 4.8], ["M9", 106.18, 10.8], ["M9", 106.18, 16.8],
   ["M9", 138.58, 4.8], ["M9", 138.58, 10.8], ["M9", 138.58, 16.8],
-  ["M9", 149.38, 4.8], ["M9", 149.38, 10.8], ["M9", 149.38, 16.8],
   ["M9", 30.58, 48.0], ["M9", 30.58, 54.0], ["M9", 30.58, 60.0],
   ["M9", 41.38, 48.0], ["M9", 41.38, 54.0], ["M9", 41.38, 60.0],
   ["M9", 73.78, 48.0], ["M9", 73.78, 54.0], ["M9", 73.78, 60.0],
   ["M9", 84.58, 48.0], ["M9", 84.58, 54.0], ["M9", 84.58, 60.0],
   ["M9", 116.98, 48.0], ["M9", 116.98, 54.0], ["M9", 116.98, 60.0],
   ["M9", 127.78, 48.0], ["M9", 127.78, 54.0], ["M9", 127.78, 60.0],
-  ["M9", 160.18, 48.0], ["M9", 160.18, 54.0], ["M9", 160.18, 60.0],
   ["M9", 8.98, 91.2], ["M9", 8.98, 97.2], ["M9", 8.98, 103.2],
   ["M9", 19.78, 91.2], ["M9", 19.78, 97.2], ["M9", 19.78, 103.2],
   ["M9", 52.18, 91.2], ["M9", 52.18, 97.2], ["M9", 52.18, 103.2],
@@ -124,14 +122,12 @@ sources.VDD = [
   ["M9", 95.38, 91.2], ["M9", 95.38, 97.2], ["M9", 95.38, 103.2],
   ["M9", 106.18, 91.2], ["M9", 106.18, 97.2], ["M9", 106.18, 103.2],
   ["M9", 138.58, 91.2], ["M9", 138.58, 97.2], ["M9", 138.58, 103.2],
-  ["M9", 149.38, 91.2], ["M9", 149.38, 97.2], ["M9", 149.38, 103.2],
   ["M9", 30.58, 134.4], ["M9", 30.58, 140.4], ["M9", 30.58, 146.4],
   ["M9", 41.38, 134.4], ["M9", 41.38, 140.4], ["M9", 41.38, 146.4],
   ["M9", 73.78, 134.4], ["M9", 73.78, 140.4], ["M9", 73.78, 146.4],
   ["M9", 84.58, 134.4], ["M9", 84.58, 140.4], ["M9", 84.58, 146.4],
   ["M9", 116.98, 134.4], ["M9", 116.98, 140.4], ["M9", 116.98, 146.4],
   ["M9", 127.78, 134.4], ["M9", 127.78, 140.4], ["M9", 127.78, 146.4],
-  ["M9", 160.18, 134.4], ["M9", 160.18, 140.4], ["M9", 160.18, 146.4],
   ["M9", 8.98, 177.6], ["M9", 8.98, 183.6], ["M9", 8.98, 189.6],
   ["M9", 19.78, 177.6], ["M9", 19.78, 183.6], ["M9", 19.78, 189.6],
   ["M9", 52.18, 177.6], ["M9", 52.18, 183.6], ["M9", 52.18, 189.6],
@@ -139,7 +135,6 @@ sources.VDD = [
   ["M9", 95.38, 177.6], ["M9", 95.38, 183.6], ["M9", 95.38, 189.6],
   ["M9", 106.18, 177.6], ["M9", 106.18, 183.6], ["M9", 106.18, 189.6],
   ["M9", 138.58, 177.6], ["M9", 138.58, 183.6], ["M9", 138.58, 189.6],
-  ["M9", 149.38, 177.6], ["M9", 149.38, 183.6], ["M9", 149.38, 189.6],
 ]
 sources.VSS = [
   ["M9", 14.38, 26.4], ["M9", 14.38, 32.4], ["M9", 14.38, 38.4],
@@ -149,7 +144,6 @@ sources.VSS = [
   ["M9", 100.78, 26.4], ["M9", 100.78, 32.4], ["M9", 100.78, 38.4],
   ["M9", 111.58, 26.4], ["M9", 111.58, 32.4], ["M9", 111.58, 38.4],
   ["M9", 143.98, 26.4], ["M9", 143.98, 32.4], ["M9", 143.98, 38.4],
-  ["M9", 154.78, 26.4], ["M9", 154.78, 32.4], ["M9", 154.78, 38.4],
   ["M9", 35.98, 69.6], ["M9", 35.98, 75.6], ["M9", 35.98, 81.6],
   ["M9", 46.78, 69.6], ["M9", 46.78, 75.6], ["M9", 46.78, 81.6],
   ["M9", 79.18, 69.6], ["M9", 79.18, 75.6], ["M9", 79.18, 81.6],
@@ -163,19 +157,10 @@ sources.VSS = [
   ["M9", 100.78, 112.8], ["M9", 100.78, 118.8], ["M9", 100.78, 124.8],
   ["M9", 111.58, 112.8], ["M9", 111.58, 118.8], ["M9", 111.58, 124.8],
   ["M9", 143.98, 112.8], ["M9", 143.98, 118.8], ["M9", 143.98, 124.8],
-  ["M9", 154.78, 112.8], ["M9", 154.78, 118.8], ["M9", 154.78, 124.8],
   ["M9", 35.98, 156.0], ["M9", 35.98, 162.0], ["M9", 35.98, 168.0],
   ["M9", 46.78, 156.0], ["M9", 46.78, 162.0], ["M9", 46.78, 168.0],
   ["M9", 79.18, 156.0], ["M9", 79.18, 162.0], ["M9", 79.18, 168.0],
   ["M9", 89.98, 156.0], ["M9", 89.98, 162.0], ["M9", 89.98, 168.0],
   ["M9", 122.38, 156.0], ["M9", 122.38, 162.0], ["M9", 122.38, 168.0],
   ["M9", 133.18, 156.0], ["M9", 133.18, 162.0], ["M9", 133.18, 168.0],
-  ["M9", 14.38, 199.2], ["M9", 14.38, 205.2], ["M9", 14.38, 211.2],
-  ["M9", 25.18, 199.2], ["M9", 25.18, 205.2], ["M9", 25.18, 211.2],
-  ["M9", 57.58, 199.2], ["M9", 57.58, 205.2], ["M9", 57.58, 211.2],
-  ["M9", 68.38, 199.2], ["M9", 68.38, 205.2], ["M9", 68.38, 211.2],
-  ["M9", 100.78, 199.2], ["M9", 100.78, 205.2], ["M9", 100.78, 211.2],
-  ["M9", 111.58, 199.2], ["M9", 111.58, 205.2], ["M9", 111.58, 211.2],
-  ["M9", 143.98, 199.2], ["M9", 143.98, 205.2], ["M9", 143.98, 211.2],
-  ["M9", 154.78, 199.2], ["M9", 154.78, 205.2], ["M9", 154.78, 211.2],
 ]

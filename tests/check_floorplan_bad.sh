@@ -37,8 +37,24 @@ write_db $work/moved_sram.odb
 TCL
 openroad -exit -no_init "$work/move_sram.tcl" > "$work/move_sram.log" 2>&1
 
+# BM1 MOVED UNDER NZ2, CLOSING THE LOWER ROW'S OPENING
+cat > "$work/move_bitmap.tcl" <<TCL
+read_db $odb
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[\$inst getMaster] isBlock] && [regexp {g_bm.*1.*u_(lo|hi)} [\$inst getName]]} {
+    set box [\$inst getBBox]
+    \$inst setPlacementStatus PLACED
+    \$inst setLocation [expr {[\$box xMin] + 39474}] [\$box yMin]
+    puts "moved [\$inst getName] 39.474 um east"
+  }
+}
+write_db $work/moved_bitmap.odb
+TCL
+openroad -exit -no_init "$work/move_bitmap.tcl" > "$work/move_bitmap.log" 2>&1
+
 status=0
-for case in "config_m8:$odb:$work/config_m8.mk" "moved_sram:$work/moved_sram.odb:$config"; do
+for case in "config_m8:$odb:$work/config_m8.mk" "moved_sram:$work/moved_sram.odb:$config" \
+            "moved_bitmap:$work/moved_bitmap.odb:$config"; do
   IFS=: read -r name case_odb case_config <<< "$case"
   if check "$case_odb" "$case_config" "$work/$name.log"; then
     echo "check_floorplan_bad: $name passed, but must fail"
