@@ -20,7 +20,7 @@ was worked through as a concrete case, and the plan was changed as stated. The l
        the queue holds the beats in flight behind the head
      - ``stalls``: ``pair_ready`` low for 1, 2, 3 and many cycles at random, every beat checked
    * - Short passes reread word 0 every pass. At C = 1 a bitmap bank gets four reads a cycle and the block gives 8 pairs
-       a cycle against the model's 22. At C = 2 the rate drops 27%, and fill starves
+       a cycle against the model's 22 (eight lanes). At C = 2 the rate drops 27%, and fill starves
      - serious
      - Per-lane nonzero count N. A lane keeps its bitmap word when C is 8 or less, and replays its nonzeros when N fits the
        64-byte queue
@@ -55,7 +55,8 @@ was worked through as a concrete case, and the plan was changed as stated. The l
        where three facing pairs (130.3 um) do not fit, nor does the west-column fallback (252 um tall)
      - serious
      - Channels count as placeable area and narrow to about 6 um, with the bank registers north of the block (row about
-       118 um). The fallback is three rows of two pairs in the southwest corner
+       118 um). The fallback is three rows in the southwest corner, of two, two and two pairs at eight lanes, and of
+       two, one and two at six
      - Floorplan run at the measured outline, and the floorplan check in CI
    * - ``act_ready`` and ``fill_ready`` as registers with synchronous reset stay high for the first edge after ``rst_n``
        falls, and the beat taken there is dropped
@@ -64,8 +65,10 @@ was worked through as a concrete case, and the plan was changed as stated. The l
      - ``core_reset``: ``rst_n`` asserted between edges with both ports busy
    * - ``LANES`` = 6 still builds NZ3 (two SRAMs, 8 mW) that no lane uses
      - moderate
-     - The bank count follows ``LANES``, and fill beats to a missing bank are flagged
-     - First synthesis lists the SRAMs at the chosen ``LANES``
+     - The bank count follows ``LANES``, and fill beats to a missing bank, or to words of lanes that are not built, are
+       flagged
+     - Synthesis of run six-1 at ``LANES`` = 6 lists ten ``fakeram_256x64``, and its floorplan places ten. ``fill``
+       sends beats to banks 6 and 7, to NZ3 and to BM1 words 128 to 255 between good ones
    * - Latency as defined includes queueing: a chunk accepted behind three unfinished chunks first pairs in cycle 8, and
        bytes 12 to 15 of a word reach the port in cycle 8
      - moderate
@@ -79,8 +82,9 @@ was worked through as a concrete case, and the plan was changed as stated. The l
      - ``workload``: goal ``throughput_vs_model``, and the model's own test of the slot edges
    * - 5,500 um2 cannot hold the plan's 9,400 flops (3,400 um2 as SDFHx1) plus 39,600 other instances
      - moderate
-     - Area restated from the register count (about 12,000 flops, about 6,400 um2)
-     - First synthesis: measured cell area and outline in the runs table
+     - Area restated from the register count (about 12,000 flops, about 6,400 um2). The count held, but the area did
+       not: the six-lane synthesis has 12,926 flops in 9,208 um2, and the outline is now sized from it
+     - Run record "Lane count from the first synthesis", and the outline derivation of run six-1
 
 Later changes
 -------------
@@ -159,3 +163,52 @@ design; the first failed and was fixed, and the other three held for the design 
        ``hclk`` side
      - ``powerup``: both resets for eight ``hclk`` cycles with a request in flight leave the core idle (two cycles
        start a layer, seen once as a probe)
+
+Lane count set to six
+---------------------
+
+After trial synthesis set ``LANES`` to 6, the plan was reviewed again by a reviewer who had only the requirements and
+the changed plan. The fill map, the bank sharing, the pair bus pins, the latencies and the macro arithmetic held when
+recomputed at six lanes, and no serious fault was found. The six moderate cases below changed the plan as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 33 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The outline figures did not close: the 52% rule gives a core of about 148 x 192.5 um, where the plan gave a
+       147 um core (52.8%), and it did not say whether the aspect of 1.3 applies to the core or to the die
+     - moderate
+     - The die is 1.3 times as tall as it is wide, and the core sits 1.08 um inside it. The die comes to 29,100 to
+       29,400 um2 as the sizes snap to sites and rows, and the sign-off goals hold it to at most 30,000 um2
+     - Outline derivation of run six-1 (``make outline``: 150.12 x 194.94 um, 52.0%) in the runs records, the floorplan
+       check on utilization and aspect, and the goal ``die_area_um2`` at sign-off
+   * - Eight-lane figures left in the floorplan plan (12 SRAMs, 8,427 um2) would add 1,647 um2 of SRAM and halo that is
+       not built if used for sizing
+     - moderate
+     - Floorplan and size restated at six lanes. The first estimate is kept only as the record
+     - Outline of run six-1, sized by the outline step from its own six-lane synthesis (ten SRAMs)
+   * - With two pairs under three, the lower row of SRAMs leaves a gap of about 39 x 44 um. With the two pairs centred,
+       the gap is boxed in by SRAMs and its cells reach only M5 and up
+     - moderate
+     - BM0 and BM1 take the west end of the lower row, so the place under NZ2 opens east onto the logic
+     - Placed picture and congestion map of run six-1, and the floorplan check on the SRAM positions
+   * - The lane mask left eight bits wide: software writes 0xFF, lanes 6 and 7 never finish, slot 0 never retires,
+       ``act_ready`` stays low after four chunks and DONE never comes
+     - moderate
+     - Mask bits and nonzero counts of lanes that are not built read 0 and ignore writes
+     - ``mask``: LANE_MASK written with 0xFF at six lanes, the layer finishes and its pairs match the model
+   * - The fallback arrangement (three rows of two pairs) and the pin length on M6 were stated for eight lanes
+     - moderate
+     - Fallback restated for five pairs in three rows. The 415 pair pins need about 40 um of east edge on M4, or 53 um
+       on M6, within the 79 um between the SRAM block and the keep-out
+     - Floorplan run six-1, which records the arrangement it chose (three pairs across) and the pin ranges (pairs on
+       86.20 to 168.94 um of the east edge, 82.7 um)
+   * - "A nonzero bank stays under half its cycles" is false: at C = 17 and N = 65 each lane reads five words a pass, so
+       the bank serves 10 reads in 17 cycles (59%)
+     - moderate
+     - Statement corrected. The fill port gets the remaining 41% of the cycles
+     - ``fill``: fill beats during a C = 17, N = 65 layer make progress, and the pairs match the model

@@ -3,7 +3,8 @@ Spurfowl-SWD interface
 
 Spurfowl-SWD has four functional ports and a test port. Activations stream in on the north edge, weights are filled
 through the west edge, pairs leave on the east edge, and an AHB-Lite slave on the fabric clock takes the layer setup.
-Every port but the AHB slave is on the core clock ``clk``. Sizes below are for ``LANES`` = 8.
+Every port but the AHB slave is on the core clock ``clk``. Sizes below are for ``LANES`` = 6, the lane count of the
+built block, which sends up to 24 pairs a cycle.
 
 Ports
 -----
@@ -53,15 +54,15 @@ Ports
      - in
      - ``clk``
      - One 128-bit bank word
-   * - ``pair_valid[31:0]``
+   * - ``pair_valid[23:0]``
      - out
      - ``clk``
      - Pair i of the beat is valid (i = 4 x lane + slot)
-   * - ``pair_data[511:0]``
+   * - ``pair_data[383:0]``
      - out
      - ``clk``
      - Pair i in bits 16i+15:16i, weight in the upper byte, activation in the lower byte
-   * - ``pair_last[7:0]``
+   * - ``pair_last[5:0]``
      - out
      - ``clk``
      - The beat is the lane's final beat of a pass
@@ -118,6 +119,9 @@ layer still completes.
 Pair bus
 --------
 
+Lane l (0 to 5) owns ``pair_valid[4l+3:4l]``, ``pair_data[64l+63:64l]`` and ``pair_last[l]``, and its slot j is pair
+i = 4l + j.
+
 Each lane retires up to four pairs per cycle from one chunk. The pairs of a beat sit in slots 0 to k-1 of the lane, in
 position order, and the pair in slot j uses activation p of the chunk, where p is the position within the chunk of the
 lane's next set bit. A chunk with more than four set bits is spread over several beats of the lane. A lane cycle that
@@ -140,30 +144,45 @@ chunks belong to the next layer. A slot is freed once every lane enabled in the 
 Fill port
 ---------
 
-A beat transfers at an edge where ``fill_valid`` and ``fill_ready`` are both high. The fill address map is:
+A beat transfers at an edge where ``fill_valid`` and ``fill_ready`` are both high. The map is the one of the old six
+banks, whatever ``LANES`` is. ``fill_addr[10:8]`` selects the bank. In a nonzero bank word bit 7 selects the lane of
+the pair, and in a bitmap bank word bits 7:6 select the lane of the four. At six lanes it reads:
 
 .. list-table::
    :header-rows: 1
+   :widths: 14 10 26 50
 
    * - ``fill_addr[10:8]``
      - Bank
-     - Word bits 7:0
+     - ``fill_addr[7:0]``
      - Contents
-   * - 0 to 3
-     - NZ0 to NZ3
+   * - 0 to 2
+     - NZ0 to NZ2
      - bit 7 lane (2k + bit 7), bits 6:0 word
      - Nonzeros of lanes 2k and 2k+1, 128 words each
-   * - 4, 5
-     - BM0, BM1
-     - bits 7:6 lane (4j + bits 7:6), bits 5:0 word
-     - Bitmaps of lanes 4j to 4j+3, 64 words each
+   * - 3
+     - NZ3
+     - any
+     - Not built (lanes 6 and 7). Accepted, dropped, FILL_ERROR set
+   * - 4
+     - BM0
+     - bits 7:6 lane, bits 5:0 word
+     - Bitmaps of lanes 0 to 3, 64 words each
+   * - 5
+     - BM1
+     - 0 to 127: bit 6 lane (4 + bit 6), bits 5:0 word
+     - Bitmaps of lanes 4 and 5, 64 words each
+   * - 5
+     - BM1
+     - 128 to 255
+     - Not built (lanes 6 and 7). Accepted, dropped, FILL_ERROR set
    * - 6, 7
      - reserved
-     -
+     - any
      - Accepted, dropped, FILL_ERROR set
 
-With ``LANES`` below 8, beats to a bank that has no SRAMs (NZ3 at six lanes) are also accepted, dropped and flagged.
-Beats to one bank are written in order, so the last beat to a word wins. Lane reads take priority over fill writes.
+A dropped beat is taken like any other, so a load addressed for eight lanes runs to its end and leaves FILL_ERROR
+set. Beats to one bank are written in order, so the last beat to a word wins. Lane reads take priority over fill writes.
 
 Register map
 ------------
@@ -221,7 +240,7 @@ unmapped addresses return zero, and writes to them or to read-only fields are ig
      - 3
      - W1C
      - 0
-     - FILL_ERROR: a fill beat went to a reserved or absent bank
+     - FILL_ERROR: a fill beat went to a word that no built lane owns (see Fill port)
    * -
      -
      - 4
@@ -242,10 +261,10 @@ unmapped addresses return zero, and writes to them or to read-only fields are ig
      - Passes P, 1 to 65,535
    * - 0x010
      - LANE_MASK
-     - 7:0
+     - 5:0
      - RW
-     - 0xFF
-     - Lanes that take part in the layer (bits at or above ``LANES`` read 0)
+     - 0x3F
+     - Lanes that take part in the layer. Bits 7:6 (lanes that are not built) read 0 and ignore writes
    * - 0x014
      - PAIR_COUNT
      - 31:0
@@ -256,22 +275,24 @@ unmapped addresses return zero, and writes to them or to read-only fields are ig
      - CONFIG
      - 3:0, 7:4
      - RO
-     - 8, 1
+     - 6, 1
      - ``LANES``, and the design revision
    * - 0x020 + 4l
      - NZ_COUNT\ *l*
      - 11:0
      - RW
      - 0
-     - Nonzeros per pass N of lane l, 0 to 2,048
+     - Nonzeros per pass N of lane l (0 to 5), 0 to 2,048. The offsets of lanes 6 and 7 (0x038, 0x03C) are unmapped
 
 Errors:
 
-* A write to CHUNKS, PASSES, LANE_MASK or NZ_COUNT\ *l* while BUSY reads 1.
-* A write of 0 or over 512 to CHUNKS, of 0 to PASSES, or of over 2,048 to NZ_COUNT\ *l*.
+* A write to CHUNKS, PASSES, LANE_MASK or NZ_COUNT\ *l* of a built lane while BUSY reads 1. The offsets of lanes 6 and 7
+  are unmapped, so a write to them completes OKAY even while BUSY.
+* A write of 0 or over 512 to CHUNKS, of 0 to PASSES, or of over 2,048 to NZ_COUNT\ *l* of a built lane.
 * A write of START = 1 while BUSY or CORE_RESET reads 1. The write of IRQ_EN in the same transfer is also dropped.
 
-A layer with an empty LANE_MASK consumes its C x P chunks, sends no beat, and sets DONE.
+A layer with an empty LANE_MASK consumes its C x P chunks, sends no beat, and sets DONE. Software written for eight
+lanes may write 0xFF to LANE_MASK: the six built lanes run, and the layer finishes.
 
 ``irq`` is high while DONE and IRQ_EN are both set.
 
@@ -298,7 +319,7 @@ Where requests meet
      - ERROR, nothing is requested
    * - Setting writes while BUSY
      - ERROR, the register keeps its value
-   * - Beat to bank 6 or 7, or to a bank that ``LANES`` leaves out
+   * - Beat to bank 6 or 7, or to a word of a lane that is not built (NZ3, BM1 words 128 to 255)
      - Accepted, dropped, FILL_ERROR set
    * - Activation chunks beyond the running layer's C x P
      - Accepted while slots are free, kept for the next layer

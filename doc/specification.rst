@@ -2,10 +2,10 @@ Spurfowl-SWD specification
 ==========================
 
 Spurfowl-SWD is the unstructured-sparse weight decoder in front of one NPU core's MAC array. Weights arrive as a bitmap
-with one bit per dense position and the nonzero INT8 values packed in order. Eight lanes, one per output channel, each
+with one bit per dense position and the nonzero INT8 values packed in order. Six lanes, one per output channel, each
 walk their bitmap one 16-position chunk at a time, find up to four set bits per cycle, and send up to four
-weight-activation pairs per cycle, 32 for the block. The lanes share a window of four activation chunks. Weights live in
-twelve 256x64 SRAMs that the NPU DMA fills. The block is closed flat on ASAP7 at 1.06 GHz at the slow corner.
+weight-activation pairs per cycle, 24 for the block. The lanes share a window of four activation chunks. Weights live in
+ten 256x64 SRAMs that the NPU DMA fills. The block is closed flat on ASAP7 at 1.06 GHz at the slow corner.
 
 The ports, the register map and the reset behaviour seen from outside are in the Spurfowl-SWD interface document. This
 document gives the design behind them. The background is the binarized neural network accelerator of "Experiences
@@ -15,9 +15,36 @@ Accelerator". Like it, we are set up per layer by register writes and then strea
 RTL freeze
 ----------
 
-The RTL is frozen at commit 7d0c68c. After it, an RTL change needs a reason
-from a report, a review or a failing test, and its commit gives that reason. Two such changes followed: the
-fill-error status toggle (84430f8, from a failing bench run) and the retimed core reset (9f27c21, from a review case).
+The RTL is frozen at commit ``3148417``. After it, an RTL change needs a reason from a report, a review or a
+failing test, and its commit gives that reason.
+
+The first freeze (7d0c68c) was made at eight lanes and was followed by two such changes: the fill-error status toggle
+(84430f8, from a failing bench run) and the retimed core reset (9f27c21, from a review case). Trial synthesis then set
+``LANES`` to 6 (see Size), and the freeze moved to the commit above, which holds the lane count and three more changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Change
+     - Reason
+   * - The fill input register loads whenever it is free (enable ``ready_q``), valid or not. ``fill_valid`` sets only
+       the valid flag. A beat held in the register always leaves at an edge at which ``ready_q`` is high, so no beat is
+       overwritten
+     - In the sign-off slack report of run clean-1, ``fill_valid`` into ``u_fill.in_data_q`` missed setup by 4.6 ps at
+       SS. The enable reached the register's 139 flops after the port's 510 ps budget
+   * - The window's clock gate opens on its registered free flag (the slot at the write pointer is free), on a retire
+       or in reset, and no longer on ``act_valid``
+     - In the flow's final report of run clean-1, ``act_valid`` into the gate's enable had 0.6 ps of slack at SS. The
+       gate sits about 180 ps earlier in the clock tree than its registers, so a port budget into a gate enable loses
+       that much
+   * - Fill beats to words of lanes that are not built (all of NZ3, and BM1 words 128 to 255) are accepted, dropped and
+       flagged in STATUS, like beats to banks 6 and 7
+     - NZ3 was already dropped as a missing bank, but beats to BM1 words 128 to 255 were written into SRAM words that no
+       lane reads. A load addressed for eight lanes would then pass without a sign
+
+The first two changes leave the behaviour at the ports as it was. The window's clock now also runs while a slot is free
+and no chunk is offered, which costs a little clock power.
 
 Names and sizes
 ---------------
@@ -36,9 +63,9 @@ Names and sizes
    * - Modes
      - ``func``, and ``shift`` (both clocks at 10 ns, ``scan_en`` = 1, ``test_mode`` = 1)
    * - Lanes
-     - ``LANES`` = 8 (6 to 8 allowed)
+     - ``LANES`` = 6 (6 to 8 allowed), a peak of 24 pairs a cycle
    * - Nonzero banks, bitmap banks
-     - ``LANES``/2 rounded up (4), ``LANES``/4 rounded up (2), each two ``fakeram_256x64``
+     - ``LANES``/2 rounded up (3), ``LANES``/4 rounded up (2), each two ``fakeram_256x64``, ten SRAMs in all
    * - Window
      - four slots of 128 bits
    * - Per lane
@@ -92,16 +119,16 @@ Units
      - 1
      - Per-lane output queues, whose heads form the pair register
    * - ``swd_bank``
-     - 6
+     - 5
      - Arbiter, address, write and capture registers, and one lockstep pair of SRAMs
    * - ``swd_fill``
      - 1
      - Fill address decode, per-bank write queues, error flag
    * - ``swd_sram_256x64``
-     - 12
+     - 10
      - Wrapper of ``fakeram_256x64``
    * - ``swd_clock_gate``
-     - 15
+     - 12
      - Wrapper of ICGx1 with the test enable on ``scan_en``
    * - ``swd_sync``, ``swd_reset_sync``
      -
@@ -143,6 +170,11 @@ present flag is set and its own finished flag for the slot is clear. At START ev
 layer begins with the oldest chunk in the window. Since a slot is freed only when every enabled lane has finished it,
 a lane runs at most three chunks ahead of the slowest. With an empty lane mask the slots are freed one per cycle until
 the layer's C x P chunks are gone.
+
+The window's registers sit behind one clock gate, which is open while the slot at the write pointer is free, at an edge
+that frees a slot and in reset. The free slot takes ``act_data`` at every edge at which the gate is open, and only a
+write sets its present flag. ``act_valid`` thus reaches only the present flags, the write pointer and the free flag,
+and neither the gate nor the slots' load enables.
 
 Lane
 ----
@@ -193,10 +225,10 @@ Output queue and room
 
 Each lane's output queue has three entries. The head is the lane's part of the pair register, and it advances on
 ``pair_ready`` directly at the edge, so that no beat is lost or sent twice when ``pair_ready`` toggles. The path from
-``pair_ready`` reaches about 550 flops in 575 ps. The room flag is a register loaded with 1 when the queue's occupancy
-after the edge, plus the beat in the lane's select stage after the edge, is at most two. It resets to 1. A loop
-cycle that sends no beat does not count. The loop can then fire once more and the
-beat in flight still finds an entry, so the three entries hold every beat in flight after the flag falls. With
+``pair_ready`` reaches the heads' 414 flops (six lanes of 69 bits) and the queue counters in 575 ps. The room flag is a
+register loaded with 1 when the queue's occupancy after the edge, plus the beat in the lane's select stage after the
+edge, is at most two. It resets to 1. A loop cycle that sends no beat does not count. The loop can then fire once more
+and the beat in flight still finds an entry, so the three entries hold every beat in flight after the flag falls. With
 ``pair_ready`` held high the flag never falls.
 
 Bitmap words
@@ -226,7 +258,9 @@ Memories
 
 The kit withdraws 256x128, so each old 256x128 bank is now a lockstep pair of ``fakeram_256x64``, low half (bits 63:0)
 and high half (bits 127:64), with one address, chip enable and write enable. The old bank's width, sharing, arbitration
-and fill rate are unchanged, and so is the reference model's throughput. The mapping is in the bank mapping note.
+and fill rate are unchanged, and so is the reference model's throughput. The number of banks follows ``LANES``, one
+nonzero bank for two lanes and one bitmap bank for four. At six lanes NZ3 is not built, and BM1 serves lanes 4 and 5 in
+its words 0 to 127. The mapping is in the bank mapping note.
 
 Bank timing
 ~~~~~~~~~~~
@@ -265,16 +299,23 @@ lane's N therefore costs that lane exactly P x ceil(C/8) bitmap reads (one if C 
 nonzero reads (ceil(N/16) if N is 64 or less).
 
 A lane needs one nonzero word in four cycles and one bitmap word in eight at full rate, and a bank serves one lane
-request per cycle. With the kept bitmap word and the replayed nonzeros, the busiest case is a bitmap bank at C = 9
-(eight reads in nine cycles), so fill writes still find free cycles.
+request per cycle. With the kept bitmap word and the replayed nonzeros, a bitmap bank is busiest at C = 9 (BM0, eight
+reads in nine cycles). A nonzero bank is busiest on short passes whose nonzeros just overflow the queue: at C = 17 and
+N = 65 each lane reads five words a pass, so the bank is busy 10 of 17 cycles (59%). Fill writes still find the
+remaining cycles in both cases.
 
 Fill
 ~~~~
 
-The fill unit has an input register and a two-entry write queue for each bank. ``fill_ready`` is high while the input
-register is free or will be emptied at the edge. A beat moves from the input register to its bank's queue when the queue
-has room. Beats to a reserved or absent bank are dropped at that step, and a flag goes to the AHB side. The core takes
-START only when the fill unit holds no beat.
+The fill unit has an input register and a two-entry write queue for each built bank. ``fill_ready`` is high while the
+input register is free or will be emptied at the edge. The register loads address and data at every edge at which it is
+free, and ``fill_valid`` sets only its valid flag, so that the port's late valid drives no wide load enable. A beat
+moves from the input register to its bank's queue when the queue has room.
+
+A beat whose word belongs to no built lane is dropped at that step, and a flag goes to the AHB side. At six lanes these
+are the beats to banks 3 (NZ3), 6 and 7, and to BM1 words 128 to 255 (``fill_addr[10:8]`` = 5 with ``fill_addr[7]`` =
+1), which would hold the bitmaps of lanes 6 and 7. The decode reads the lane from word bit 7 in a nonzero bank and from
+word bits 7:6 in a bitmap bank. The core takes START only when the fill unit holds no beat.
 
 Latency
 -------
@@ -313,9 +354,11 @@ Clocks, resets and crossings
 ----------------------------
 
 ``clk`` drives everything but the AHB slave, which runs on ``hclk``. Clock gates (ICGx1, test enable on ``scan_en``)
-cover each lane, the window and each bank. A gate is open while its unit has work, and forced open while the core is in
-reset, so that the synchronous reset reaches the registers behind it. The SRAM clock pins are on the gated bank clock
-and join the register tree.
+cover each lane, the window and each bank, twelve in all. A gate is open while its unit has work (the window's while a
+slot is free or being freed), and forced open while the core is in reset, so that the synchronous reset reaches the
+registers behind it. No port reaches a gate's enable, because a gate sits about 180 ps earlier in the clock tree than its
+registers and a port budget into it would lose that much. The SRAM clock pins are on the gated bank clock and join the
+register tree.
 
 ``rst_n`` goes through a two-stage synchronizer with asynchronous assert and synchronous release, followed by two
 ordinary ``clk`` flops, and the whole is bypassed by ``test_mode``. The synchronizer's output falls between edges when
@@ -373,24 +416,33 @@ between, since two flips would cancel.
 Floorplan
 ---------
 
-The outline is sized from the first synthesis: the cell area over 0.52, plus the SRAMs (12 x 16.72 x 42.00 um, 8,427
-um2), their halos and the 30 x 25 um keep-out, at a height of 1.3 times the width. Channels between SRAMs hold cells, so
-they count as placeable area. With about 6,400 um2 of cells this gives roughly 132 x 172 um.
+The outline is sized from the six-lane synthesis: the cell area with scan flops over 0.52, plus the SRAMs (10 x 16.72 x
+42.00 um, 7,022 um2), their 1 um halos (1,214 um2) and the part of the 30 x 25 um keep-out inside the core (692 um2).
+The die is 1.3 times as tall as it is wide, and the core sits 1.08 um inside it. Channels between SRAMs hold cells, so
+they count as placeable area. The outline step solves these for the die and records its derivation in the runs. With
+the 10,150 um2 of cells of the six-lane trial synthesis (9,208 um2 before the scan flops) the core needs about 28,450
+um2, and the die comes to about 150 x 195 um (29,100 to 29,400 um2 as the sizes snap to sites and rows). The sign-off
+goals hold the die to at most 30,000 um2. In run six-1, 10,180 um2 of cells with scan flops gave a die of 150.12 x
+194.94 um (29,264 um2) at 52.0% of the free area.
 
-* The twelve SRAMs form a block along the south edge, two rows of three facing pairs. In each pair the low half is
-  mirrored, so that both pin edges face one channel of about 6 um, which holds the pin escapes and hold buffers. A row is
-  about 118 um wide. The bank's address, write and capture registers sit just north of the block, since the read path
-  has about 600 ps after the SRAM's derated 240 ps.
-* The nonzero banks NZ0 to NZ2 take the upper row, each below its two lanes. BM0, BM1 and NZ3 take the lower row, and
-  the lower row's signals cross the upper row on M5 to M7.
+* The ten SRAMs form a block along the south edge, two rows of facing pairs. In each pair the low half is mirrored, so
+  that both pin edges face one channel of about 6 um, which holds the pin escapes and hold buffers. Three pairs take
+  about 118 um of the core's width of about 148 um. The bank's address, write and capture registers sit just north of
+  the block, since the read path has about 600 ps after the SRAM's derated 240 ps.
+* The nonzero banks NZ0 to NZ2 take the upper row, each below its two lanes. BM0 and BM1 take the west end of the lower
+  row, and their signals cross the upper row on M5 to M7. The lower row's third place, under NZ2, is left to cells and
+  opens east onto the logic, so its cells reach the low layers.
 * Activations enter on the north edge into the window, which lies across the middle of the logic, with the lanes below
   it above their banks and the pair registers along the east edge.
 * No pins, cells or M1 to M3 routing enter the 30 x 25 um keep-out at the northeast corner. Pair pins go on the east
-  edge below it, activation pins on the north edge west of it.
+  edge below it, activation pins on the north edge west of it. The 415 pair pins need about 40 um of edge at two M4
+  tracks each.
 * AHB, fill and test pins take the west edge above the SRAM block, with fill nearest the banks.
 
-If the measured outline cannot hold three facing pairs across with edge clearance, the SRAMs take three rows of two pairs
-in the southwest corner (about 79 x 130 um) and the logic takes the region above and east of them.
+If the measured outline cannot hold three facing pairs across with edge clearance, the SRAMs take three rows in the
+southwest corner (about 79 x 130 um): BM0 and BM1 at the bottom, NZ2 above them and NZ0 and NZ1 on top. The logic then
+takes the region above and east of them. The floorplan run records the arrangement it chose and the pin ranges. Run
+six-1 holds three pairs across in 125.4 um with clearance, of a 147.96 um core, and took the main arrangement.
 
 Cell flavours
 -------------
@@ -406,12 +458,13 @@ M1 and M2 carry the cell rails, M5 and M6 straps run over the core and the SRAMs
 M9 form the block's supply mesh, with the pins on M9. Signals use M1 to M7. Static IR drop must stay within 3% on each
 rail, with 4 mW in each SRAM.
 
-The twelve SRAMs draw 48 mW in about a sixth of the core, so the grid is sized for the block south of the logic. M7
+The ten SRAMs draw 40 mW in the block along the south edge, so the grid is sized for that block rather than the logic. M7
 landing straps (0.544 um) and the M8 and M9 mesh (2.0 um, the widest those layers allow) repeat every 10.8 um on each
 rail. The block is fed from a bump array above M9: each rail has one 16 um bump in 43.2 x 43.2 um, in rows 21.6 um
 apart that take the rails in turn. A bump is centred over the other rail's strap and lands on the two straps of its
 own rail beside it. Drop analysis feeds the grid only at those points, since feeding every M9 strap along its length
-would hide the mesh's own drop.
+would hide the mesh's own drop. The block's drop adds to that of the SoC's grid above it, and the integration notes give
+the block's share of the 3%.
 
 Test
 ----
@@ -447,34 +500,71 @@ checks every beat against the model and prints the workload's figures:
    * - ``FIGURE nz_latency_cycles N``
      - Worst nonzero latency, as defined above
 
-The sustained workload has 25% uniform random density on all eight lanes, activations always valid and ``pair_ready``
-always high. The SRAM model of the testbench records each read (instance, address, cycle) in a package of the bench,
-which is how the bench sees a nonzero's read without reaching into the design. The throughput goal is at least 0.99 of
-the model's figure.
+The sustained workload has 25% uniform random density on all six lanes, activations always valid and ``pair_ready``
+always high, and the model runs at the same lane count. The SRAM model of the testbench records each read (instance,
+address, cycle) in a package of the bench, which is how the bench sees a nonzero's read without reaching into the
+design. The throughput goal is at least 0.99 of the model's figure.
 
 Size
 ----
+
+The first estimate was about 49,000 instances at eight lanes, from about 12,000 flops at 0.37 um2 and 0.07 um2 for
+every other instance. The flow's synthesis of the RTL gave far more at every allowed lane count (run record "Lane count
+from the first synthesis"). The counts are cells of the synthesized netlist, SRAMs included, before scan, clock tree and
+repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - SRAMs
+     - Cells
+     - Flops
+     - Peak pairs a cycle
+   * - 6
+     - 10
+     - 74,024
+     - 12,926
+     - 24
+   * - 7
+     - 12
+     - 86,232
+     - 15,006
+     - 28
+   * - 8
+     - 12
+     - 95,591
+     - 16,542
+     - 32
+
+Most of the excess comes from the kit's flops, which have only QN and no enable, so each flop brings an inverter and a
+hold mux. Six lanes come nearest the estimate, and the requirements accept 6 to 8 lanes at four pairs per lane per cycle
+once trial synthesis lands, so ``LANES`` = 6. The block then has ten SRAMs and a peak of 24 pairs a cycle. Each lane
+works as before, and the throughput and latency checks compare with the reference model at six lanes. The planned size
+is corrected to the six-lane synthesis, about 74,000 cells before scan, tree and repair.
 
 .. list-table::
    :header-rows: 1
 
    * - Register group
-     - Flops (8 lanes)
+     - Flops (6 lanes)
    * - Window slots
      - 512
    * - Lane activation copies
-     - 1,024
+     - 768
    * - Nonzero queues
-     - 4,096
-   * - Bitmap words and transport registers
      - 3,072
+   * - Bitmap words and transport registers
+     - 2,304
    * - Output queues (three entries of 69 bits)
-     - 1,656
-   * - Bank address, write data and capture registers
-     - about 1,600
-   * - Control, AHB and crossings
-     - about 800
+     - 1,242
+   * - Bank address, write data and capture registers (five banks)
+     - 1,384
+   * - Fill input register and write queues
+     - about 1,500
+   * - Lane control, layer control, AHB and crossings
+     - about 2,100
 
-About 12,300 flops come to about 4,400 um2 as SDFHx1, and with the rest at 0.07 um2 an instance the cell area is about
-6,400 um2. ``LANES`` is set at the first synthesis to come nearest 49,000 instances, trees and repair buffers included.
-The measured figures are in the runs table.
+The last row is what remains of the 12,926 flops of the six-lane synthesis. The layer settings follow ``LANES``: the
+lane mask and the nonzero counts exist for built lanes only, so that software written for eight lanes that sets the mask
+to 0xFF runs the six built lanes and the layer finishes.
