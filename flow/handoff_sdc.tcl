@@ -1,7 +1,9 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(SWD_FINAL_RESULTS)/6_final.odb
-read_spef $::env(SWD_FINAL_RESULTS)/6_final.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(SWD_FINAL_RESULTS)/6_final.spef
+}
 
 # MODE CONSTRAINTS
 # The mode's set is read on the routed block with its tree and written flat, so that each port
