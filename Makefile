@@ -117,40 +117,23 @@ gds: final
 	$(ORFS) gds
 
 # ECO
-# Slew, load, setup and hold are repaired again on the routed database with its extracted wires,
-# and the changed nets are routed again. Each round is a flow variant with its own final report.
-# The first uses the resizer alone and routes again only the nets that it changed. Since the
-# resizer times the wires that it adds without parasitics, the second starts from the first's
-# extraction and also splits, by location, the wide nets that are still slow. It keeps a site free
-# beside each new cell and routes the changed cells' neighbours again. A round fails when detailed
-# routing stops on a pin without access (DRT-1231), as round 2 still does, or leaves violations. The second round's final report and GDS are the ones signed
-# off and handed over.
-ECO_RESULTS := $(WORK)/results/asap7/swd/eco2
-ECO_REPORTS := $(WORK)/reports/asap7/swd/eco2
-ECO_ORFS := $(ORFS) FLOW_VARIANT=eco2
-ECO1_RESULTS := $(WORK)/results/asap7/swd/eco1
+# One round on the routed database repairs slew, load, setup and hold on its extracted wires and
+# routes the changed nets again. It is for the last few misses of the main flow. Its final report
+# and GDS are the ones signed off and handed over. The round fails when detailed routing stops on
+# a pin without access (DRT-1231) or leaves violations.
+ECO_RESULTS := $(WORK)/results/asap7/swd/eco
+ECO_REPORTS := $(WORK)/reports/asap7/swd/eco
+ECO_ORFS := $(ORFS) FLOW_VARIANT=eco
 ACTIVITY_FILE := $(BUILD)/power/workload_activity.txt
 
-# $(1) variant, $(2) results of the database to repair, $(3) settings for the round
-define eco_round
-mkdir -p $(WORK)/results/asap7/swd/$(1)
-ln -sfn $(2)/6_final.odb $(WORK)/results/asap7/swd/$(1)/6_0_eco_in.odb
-ln -sfn $(2)/6_1_fill.sdc $(WORK)/results/asap7/swd/$(1)/6_0_eco_in.sdc
-$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-  SWD_ECO_SPEF=$(2)/6_final.spef $(3)
-endef
-
 eco: $(ECO_RESULTS)/6_final.gds
-	@cat $(WORK)/reports/asap7/swd/eco1/6_0_eco.txt $(ECO_REPORTS)/6_0_eco.txt $(ECO_REPORTS)/6_final_report.txt
+	@cat $(ECO_REPORTS)/6_0_eco.txt $(ECO_REPORTS)/6_final_report.txt
 
-$(ECO1_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl
-	$(call eco_round,eco1,$(RESULTS),SWD_ECO_SPLIT_FANOUT=0 SWD_ECO_NEIGHBOUR_REACH=0 SWD_ECO_PAD_SITES=0)
-
-$(ECO1_RESULTS)/6_final.odb: $(ECO1_RESULTS)/6_1_fill.odb $(FINAL_HOOKS) $(ACTIVITY_FILE)
-	$(ORFS) FLOW_VARIANT=eco1 do-6_report
-
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO1_RESULTS)/6_final.odb flow/eco.tcl
-	$(call eco_round,eco2,$(ECO1_RESULTS))
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl
+	mkdir -p $(ECO_RESULTS)
+	ln -sfn $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco_in.odb
+	ln -sfn $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_0_eco_in.sdc
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco SWD_ECO_SPEF=$(RESULTS)/6_final.spef
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb $(FINAL_HOOKS) $(ACTIVITY_FILE)
 	$(ECO_ORFS) do-6_report
@@ -190,19 +173,68 @@ $(ACTIVITY)/workload_activity.txt: design.json $(TRACE_FILES) scripts/vcd_activi
 	scripts/vcd_activity.py $(ACTIVITY)/workload.vcd $@ --period-ns $(CLOCK_PERIOD_NS)
 
 # HAND-OFF VIEWS
-# The timing views are written one corner a session from the functional constraints without
-# the drivers on the inputs, which write_timing_model would count into every arc.
+# The views are taken from the signed-off database, which these two settings name.
+FINAL_RESULTS ?= $(ECO_RESULTS)
+FINAL_ORFS ?= $(ECO_ORFS)
 HANDOFF := $(BUILD)/handoff
-HANDOFF_CORNERS := slow fast
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
+HANDOFF_VIEWS := $(HANDOFF)/swd_top.gds $(HANDOFF)/swd_top.lef $(HANDOFF)/swd_top.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF)/swd_top_$(corner),.lib _arrival.txt .spef)) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/swd_top_$(mode).sdc)
+HANDOFF_RUN = $(FINAL_ORFS) run SWD_FINAL_RESULTS=$(FINAL_RESULTS) SWD_HANDOFF=$(HANDOFF)
+# The typical corner reads the kit's typical cells and the SRAM's only view. The flow sets the
+# kit's list after reading the design's settings, so the list is passed unexpanded.
+TYP_LIBS := TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SWD_SRAM_LIBS)'
 
-handoff: eco
-	mkdir -p $(HANDOFF)
-	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/swd_top.gds
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=7_0_handoff \
-	  SWD_HANDOFF=$(HANDOFF) SWD_HANDOFF_SDC="$(SDC_func)"
-	$(foreach corner,$(HANDOFF_CORNERS),$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff_timing.tcl \
-	  RUN_LOG_NAME_STEM=7_1_handoff_$(corner) SWD_HANDOFF=$(HANDOFF) SWD_HANDOFF_SDC="$(SDC_func)" CORNERS=$(corner) &&) true
-	@ls -l $(HANDOFF)
+.PHONY: check-liberty-budgets test-liberty-budgets
+
+handoff: $(HANDOFF_VIEWS)
+	@ls -l $(HANDOFF_VIEWS)
+
+$(HANDOFF)/swd_top.gds: $(FINAL_RESULTS)/6_final.gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+# The kit's extraction rules hold one process corner, so every corner gets the same parasitics.
+$(HANDOFF)/swd_top_%.spef: $(FINAL_RESULTS)/6_final.gds
+	@mkdir -p $(HANDOFF)
+	cp $(FINAL_RESULTS)/6_final.spef $@
+
+$(HANDOFF)/swd_top.lef $(HANDOFF)/swd_top.v &: $(FINAL_RESULTS)/6_final.gds flow/handoff.tcl | $(BUILD)/setup/sram.mk
+	@mkdir -p $(HANDOFF)
+	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=7_0_handoff
+
+# Each mode's constraints are read on the routed block and written flat.
+$(HANDOFF)/swd_top_func.sdc: $(wildcard constraints/func/*.sdc)
+$(HANDOFF)/swd_top_shift.sdc: $(wildcard constraints/shift/*.sdc)
+$(HANDOFF)/swd_top_%.sdc: $(FINAL_RESULTS)/6_final.gds flow/handoff_sdc.tcl | $(BUILD)/setup/sram.mk
+	@mkdir -p $(HANDOFF)
+	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=7_1_handoff_$* \
+	  SWD_HANDOFF_MODE=$* SWD_HANDOFF_SDC="$(SDC_$*)"
+
+# One corner a session, from the functional constraints.
+$(HANDOFF)/swd_top_%.lib $(HANDOFF)/swd_top_%_arrival.txt: $(FINAL_RESULTS)/6_final.gds flow/handoff_timing.tcl \
+  $(wildcard constraints/func/*.sdc) | $(BUILD)/setup/sram.mk
+	@mkdir -p $(HANDOFF)
+	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_timing.tcl RUN_LOG_NAME_STEM=7_2_handoff_$* \
+	  SWD_HANDOFF_SDC="$(SDC_func)" CORNERS=$* $(TYP_LIBS)
+
+# A final database of the base flow is streamed here; the ECO's rules stream their own.
+ifneq ($(FINAL_RESULTS),$(ECO_RESULTS))
+$(FINAL_RESULTS)/6_final.gds: $(FINAL_RESULTS)/6_final.odb
+	$(FINAL_ORFS) do-gds
+endif
+
+# PORT BUDGETS OF THE TIMING VIEWS
+# Each view's arcs and mean clock arrival against the limits' budgets, counted as in the functional constraints.
+check-liberty-budgets: $(HANDOFF)/swd_top_func.sdc \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/swd_top_$(corner).lib $(HANDOFF)/swd_top_$(corner)_arrival.txt)
+	scripts/check_liberty_budgets.py signoff/swd.limits.toml $(HANDOFF)/swd_top_func.sdc \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/swd_top_$(corner).lib)
+
+test-liberty-budgets:
+	tests/liberty_budgets_bad.sh
 
 # SIGN-OFF
 # Every result is rebuilt up to the GDS before the sign-off run, which reads them all. The

@@ -77,9 +77,6 @@ export CAP_MARGIN = 20
 # The tree is built of LVT BUFx12 alone. Timing is repaired in the hook, after the constraints
 # are read again with the tree's latency.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-# Gated branches were clocked up to 106 ps ahead of the ungated registers in run clean-1, since
-# the builder counted a clock gate as a sink. Balancing levels gives both the same depth.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list $(CTS_BUF_LIST)
 export PRE_CTS_TCL = $(SWD_ROOT)/flow/cts_setup.tcl
 export POST_CTS_TCL = $(SWD_ROOT)/flow/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -92,14 +89,6 @@ export SWD_ECO_SLEW_MARGIN = 20
 export SWD_ECO_CAP_MARGIN = 20
 export SWD_ECO_SETUP_MARGIN = 10
 export SWD_ECO_HOLD_MARGIN = 10
-# Wide nets on slow paths are split by location when a load's slew exceeds 150 ps.
-export SWD_ECO_SPLIT_FANOUT = 16
-export SWD_ECO_SPLIT_SLEW = 150
-export SWD_ECO_SPLIT_BUFFER = BUFx4f_ASAP7_75t_L
-# Nets of cells within this many um of a changed cell are routed again.
-export SWD_ECO_NEIGHBOUR_REACH = 0.5
-# Sites kept free to each side of a new or resized cell.
-export SWD_ECO_PAD_SITES = 1
 
 # FINAL REPORT
 # The stock drop analysis is replaced by the hook's, which feeds each rail at sign-off's bump

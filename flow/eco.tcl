@@ -62,74 +62,9 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-# WIDE NETS ON SLOW PATHS
-# The resizer times the wires that it adds without parasitics, so a wide net that it buffered can
-# still be slow once routed and extracted. Each such net on a path within the setup margin is split
-# by location, with one buffer for each group of nearby loads. Off when the fanout limit is 0.
-# insert_buffer crashes without a name for the new buffer and net, so both are given.
-proc inst_center {pin} {
-  set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc load_groups {loads limit} {
-  if {[llength $loads] <= $limit} {
-    return [list $loads]
-  }
-  set placed [lmap pin $loads { concat [list $pin] [inst_center $pin] }]
-  set xs [lmap entry $placed { lindex $entry 1 }]
-  set ys [lmap entry $placed { lindex $entry 2 }]
-  set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set y_span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$x_span >= $y_span ? 1 : 2}] $placed]
-  set half [expr {[llength $sorted] / 2}]
-  set lower [lmap entry [lrange $sorted 0 [expr {$half - 1}]] { lindex $entry 0 }]
-  set upper [lmap entry [lrange $sorted $half end] { lindex $entry 0 }]
-  concat [load_groups $lower $limit] [load_groups $upper $limit]
-}
-
-set split_fanout $::env(SWD_ECO_SPLIT_FANOUT)
-set split_nets [dict create]
-if {$split_fanout > 0} {
-  set margin [expr {$::env(SWD_ECO_SETUP_MARGIN) * 1e-12}]
-  foreach path_end [sta::find_timing_paths -path_delay max -slack_max $margin -group_path_count 10000 \
-                      -endpoint_path_count 1 -scene slow] {
-    foreach pin [[$path_end path] pins] {
-      if {[sta::pin_direction $pin] ne "output"} continue
-      set net [get_nets -of_objects $pin]
-      set name [get_full_name $net]
-      if {[dict exists $split_nets $name]} continue
-      set loads [get_pins -of_objects $net -filter "direction == input"]
-      if {[llength $loads] < $split_fanout} continue
-      set worst 0.0
-      foreach load $loads {
-        set worst [expr {max($worst, [get_property $load slew_max])}]
-      }
-      if {$worst < $::env(SWD_ECO_SPLIT_SLEW)} continue
-      dict set split_nets $name $net
-    }
-  }
-  set split_buffers 0
-  dict for {name net} $split_nets {
-    set loads [get_pins -of_objects $net -filter "direction == input"]
-    foreach group [load_groups $loads $split_fanout] {
-      set xs [lmap pin $group { lindex [inst_center $pin] 0 }]
-      set ys [lmap pin $group { lindex [inst_center $pin] 1 }]
-      set units [[ord::get_db_block] getDbUnitsPerMicron]
-      set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $units}]
-      set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $units}]
-      insert_buffer -net $net -load_pins $group -buffer_cell $::env(SWD_ECO_SPLIT_BUFFER) -location [list $x $y] \
-        -buffer_name split -net_name split
-      incr split_buffers
-    }
-  }
-  puts $report [format "%-14s %d nets, %d buffers: %s" "split" [dict size $split_nets] $split_buffers [join [dict keys $split_nets] " "]]
-  record $report "split"
-}
-
 # SLEW AND LOAD
-# The routed wires of a few wide nets (the fill enable, scan enable branches) came out longer
-# than global route's estimate, so slew and load are repaired again on the extracted wires.
+# The routed wires of a few wide nets came out longer than global route's estimate, so slew and
+# load are repaired again on the extracted wires.
 repair_design -slew_margin $::env(SWD_ECO_SLEW_MARGIN) -cap_margin $::env(SWD_ECO_CAP_MARGIN)
 record $report "repair_design"
 slew_report $report "repair_design"
@@ -162,13 +97,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A new cell abutting a flop left one of its pins without an access point (DRT-1231), so new and
-# resized cells keep a gap of some sites to each side.
-set pad_sites $::env(SWD_ECO_PAD_SITES)
-if {$pad_sites > 0 && [llength $changed_insts] > 0} {
-  set padded [get_cells [lmap name $changed_insts { string map {[ \\[ ] \\]} $name }]]
-  set_placement_padding -instances $padded -left $pad_sites -right $pad_sites
-}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -206,58 +134,6 @@ foreach net [$block getNets] {
   }
 }
 
-# NEIGHBOURS OF CHANGED CELLS
-# A new cell can leave an untouched neighbour's pin with no access point from its old wires, which
-# stops detailed routing (DRT-1231). The signal nets of cells within reach of a new, resized or
-# moved cell are routed again too, clock nets aside. Off when the reach is 0.
-set reach [expr {round($::env(SWD_ECO_NEIGHBOUR_REACH) * [$block getDbUnitsPerMicron])}]
-set neighbour_nets 0
-if {$reach > 0} {
-  set bucket [expr {20 * $reach}]
-  set near [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before_insts $name]} {
-      lassign [dict get $before_insts $name] master location orient
-      if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location && [$inst getOrient] eq $orient} {
-        continue
-      }
-    }
-    set box [$inst getBBox]
-    set area [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-    for {set i [expr {[lindex $area 0] / $bucket}]} {$i <= [lindex $area 2] / $bucket} {incr i} {
-      for {set j [expr {[lindex $area 1] / $bucket}]} {$j <= [lindex $area 3] / $bucket} {incr j} {
-        dict lappend near $i,$j $area
-      }
-    }
-  }
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    set areas {}
-    for {set i [expr {[$box xMin] / $bucket}]} {$i <= [$box xMax] / $bucket} {incr i} {
-      for {set j [expr {[$box yMin] / $bucket}]} {$j <= [$box yMax] / $bucket} {incr j} {
-        if {[dict exists $near $i,$j]} {
-          lappend areas {*}[dict get $near $i,$j]
-        }
-      }
-    }
-    foreach area $areas {
-      lassign $area x0 y0 x1 y1
-      if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-        if {![dict exists $touched [$net getName]]} {
-          dict set touched [$net getName] $net
-          incr neighbour_nets
-        }
-      }
-      break
-    }
-  }
-}
-
 set rerouted 0
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
@@ -271,8 +147,8 @@ dict for {name data} $before_insts {
     incr removed
   }
 }
-puts $report [format "edits: %d new or resized cells, %d moved, %d removed, %d nets routed again (%d for neighbours)" \
-  [llength $changed_insts] $moved $removed $rerouted $neighbour_nets]
+puts $report [format "edits: %d new or resized cells, %d moved, %d removed, %d nets routed again" \
+  [llength $changed_insts] $moved $removed $rerouted]
 flush $report
 
 # ROUTING

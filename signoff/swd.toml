@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/results/asap7/swd/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/swd/eco2/6_final.odb"
-gds = "build/flow/results/asap7/swd/eco2/6_final.gds"
+odb = "build/flow/results/asap7/swd/eco/6_final.odb"
+gds = "build/flow/results/asap7/swd/eco/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
