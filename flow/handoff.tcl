@@ -35,7 +35,16 @@ if {$pin_shapes == 0} {
 
 # ABSTRACT
 # Every occupied layer is obstructed over the whole block. M8 stays obstructed, since the block's
-# own mesh runs there, and M9 is left to the supply pins.
+# own mesh runs there, and M9 is left to the supply pins. The sensor keep-out at the northeast
+# corner is cut out of every layer below M4, so that the monitor and diode can be placed there.
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {double([$die xMax]) / $dbu}]
+set die_height [expr {double([$die yMax]) / $dbu}]
+lassign $::env(SWD_KEEPOUT) keepout_width keepout_height
+set keepout_x [expr {$die_width - $keepout_width}]
+set keepout_y [expr {$die_height - $keepout_height}]
+set open_layers {M4 M5 M6 M7 M8}
 set full_lef $handoff/swd_top.full.lef
 write_abstract_lef -bloat_occupied_layers $full_lef
 set source [open $full_lef]
@@ -45,6 +54,7 @@ set kept {}
 set in_obstruction 0
 set layer ""
 set dropped 0
+set cut 0
 foreach line $lines {
   if {[regexp {^\s*OBS\s*$} $line]} {
     set in_obstruction 1
@@ -57,6 +67,14 @@ foreach line $lines {
     }
   } elseif {$in_obstruction && $layer eq "M9"} {
     continue
+  } elseif {$in_obstruction && $layer ni $open_layers && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
+    if {$x1 < $die_width || $y1 < $die_height} {
+      error "handoff: obstruction on $layer does not cover the block: $line"
+    }
+    lappend kept [format "%sRECT  %g %g %g %g ;" $indent $x0 $y0 $x1 $keepout_y]
+    lappend kept [format "%sRECT  %g %g %g %g ;" $indent $x0 $keepout_y $keepout_x $y1]
+    incr cut
+    continue
   }
   lappend kept $line
 }
@@ -66,6 +84,9 @@ close $output
 file delete $full_lef
 if {$dropped != 1} {
   error "handoff: expected one M9 obstruction in the abstract, found $dropped"
+}
+if {$cut < 3} {
+  error "handoff: the keep-out was cut from $cut obstructions, fewer than M1 to M3"
 }
 
 # NETLIST
