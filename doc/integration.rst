@@ -243,8 +243,8 @@ Keep-out
 The NPU's process monitor and thermal diode take 30 x 25 um at the block's northeast corner, from (120.12, 169.94) to
 (150.12, 194.94) in run six-1. The block leaves it free of cells, macros, placement rows and pins, and draws M1 to M3
 obstructions over it, so the sensor ring may use M1 to M3 there. M4 to M7 over the keep-out remain the block's signal
-layers, and its supply straps on M5 to M9 cross it. Note that the LEF abstract does not yet show the opening: its
-obstructions on M1 to M3 cover the keep-out with the rest of the block.
+layers, and its supply straps on M5 to M9 cross it. The LEF abstract shows the opening: its obstructions below M4
+(M1 to M3 and the threshold implant layers) leave the keep-out out.
 
 Scan and test mode
 ------------------
@@ -285,8 +285,9 @@ Hand-off views
      - Streamed by the flow from the final database
      - DRC and LVS at sign-off, on the same GDS
    * - LEF abstract
-     - ``write_abstract_lef`` with every occupied layer obstructed over the whole block up to M8, and M9 left to the
-       VDD and VSS pins, which are the M9 straps
+     - ``write_abstract_lef`` with every occupied layer obstructed over the whole block up to M8, the keep-out cut out
+       of the layers below M4, and M9 left to the VDD and VSS pins, which are the M9 straps. M8 stays obstructed,
+       since the block's own mesh runs there
      - The hand-off step stops if an M9 shape of a supply net is not one of its pins, or if no supply pin is found
    * - Netlist
      - ``write_verilog`` without physical-only cells (fillers and taps)
