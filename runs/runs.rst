@@ -9,6 +9,10 @@ checkout was moved on to 5b2e5ca before the sign-off step, which changed only th
 and documents (``signoff.rst``). Runs eco1 and eco2 are the two ECO rounds on clean-1's routed database (``eco.rst``). Figures are at the slow corner in ``func`` unless a
 column says otherwise. Hold is at the fast corner. A dash means the stage did not produce the figure.
 
+Run six-1 is the six-lane design (``six1.rst``): the frozen RTL of commit 3148417 and the flow of commit beb5f24 from an
+empty build folder, ``THREADS=8`` to the clock tree and 10 from global route on. Its figures at global route count the
+``scan_en`` paths that exist only in the flow's constraints.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 10 12 10 10 10 10 8 14
@@ -157,3 +161,39 @@ column says otherwise. Hold is at the fast corner. A dash means the stage did no
      - -
      - -
      - -
+   * - six-1 synthesis (``six1.rst``)
+     - 3148417
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 9,238 (74,212 cells)
+   * - six-1 place
+     - 3148417, beb5f24
+     - detailed placement
+     - +58.9
+     - 0
+     - -5.4 (before repair)
+     - -
+     - -
+     - 10,244 (76,788 cells)
+   * - six-1 tree
+     - 3148417, beb5f24
+     - clock tree, timing and hold repair (2,987 hold buffers)
+     - +2.1
+     - 0
+     - +14.3
+     - -
+     - -
+     - 10,747 (78,000 cells)
+   * - six-1 global route
+     - 3148417, beb5f24
+     - global route and repair; every miss is a flow-only ``scan_en`` path, worst real path -0.1 ps
+     - -9.5
+     - -216.7
+     - +15.0
+     - 0
+     - -
+     - 10,772 (78,244 cells)
