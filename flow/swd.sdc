@@ -18,3 +18,9 @@ set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 # synchronizer flops' removal check gets hold repair, which the functional exception would skip.
 unset_path_exceptions -hold -from [get_ports rst_n]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
+
+# FANOUT
+# In run clean-1 the pins over the slew limit after routing sat on repair buffers' nets of 53 to
+# 84 loads, whose wires spread over much of the block and came out longer than estimated. A
+# fanout limit keeps each repair net local. Sign-off's constraints set none.
+set_max_fanout 32 [current_design]

@@ -52,6 +52,7 @@ module swd_fill #(
   logic         in_move;
   logic         in_valid_next;
   logic [2:0]   bank_next;
+  logic [1:0]   quarter_next;      // word bits 7:6 of the beat held at the next edge
   logic [7:0]   full;              // both entries of the bank's queue are taken
   logic [7:0]   full_next;
 
@@ -63,6 +64,7 @@ module swd_fill #(
   assign in_move = in_valid_q & (in_drop | ~full[in_bank_q]);
   assign in_valid_next = take_in | (in_valid_q & ~in_move);
   assign bank_next = take_in ? fill_addr[10:8] : in_bank_q;
+  assign quarter_next = take_in ? fill_addr[7:6] : in_word_q[7:6];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -71,7 +73,7 @@ module swd_fill #(
       error_q <= 1'b0;
     end else begin
       in_valid_q <= in_valid_next;
-      ready_q <= ~in_valid_next | ~PRESENT[bank_next] | ~full_next[bank_next];
+      ready_q <= ~in_valid_next | ~BUILT[{bank_next, quarter_next}] | ~full_next[bank_next];
       error_q <= in_valid_q & in_drop;
     end
   end
@@ -106,7 +108,7 @@ module swd_fill #(
       logic         load0;
       logic         load1;
 
-      assign push = in_valid_q & (in_bank_q == 3'(bank)) & ~valid1_q;
+      assign push = in_valid_q & ~in_drop & (in_bank_q == 3'(bank)) & ~valid1_q;
       assign pop = wr_take[bank];
       assign shift = pop & valid1_q;
       assign load0 = push & (~valid0_q | (pop & ~valid1_q));
