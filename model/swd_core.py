@@ -1,6 +1,6 @@
 from dataclasses import dataclass, field
 
-LANES = 8
+LANES = 6
 SLOTS = 4
 QUEUE_ENTRIES = 4
 PAIRS_PER_BEAT = 4

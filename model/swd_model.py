@@ -9,7 +9,7 @@ CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 ALL_LANES = (1 << LANES) - 1
 MAX_CHUNKS = 512
 MAX_NONZEROS = 2048
-RESERVED_BANKS = (6, 7)
+WRITTEN_MASK = 0xFF                                # LANE_MASK as software for eight lanes writes it
 
 
 @dataclass
@@ -120,6 +120,16 @@ def fill_beats(layer):
     return beats
 
 
+def beat_built(address):
+    """A fill beat is written only when its bank and word belong to a built lane."""
+    bank, word = address >> 8, address & 0xFF
+    if bank < 4:
+        return 2 * bank + (word >> 7) < LANES
+    if bank < 6:
+        return 4 * (bank - 4) + (word >> 6) < LANES
+    return False
+
+
 def add_layer(case, rng, chunks, passes, mask, bitmaps):
     layer = build_layer(rng, chunks, passes, mask, bitmaps)
     case.layers.append(layer)
@@ -159,14 +169,15 @@ def short():
     # The C = 1 layer is long enough to measure: at one chunk a pass, words kept and nonzeros replayed,
     # the rate must match the model's.
     counts = {
-        1: (400, [4, 8, 5, 6, 7, 4, 8, 6]),
-        2: (6, [8, 16, 10, 12, 14, 9, 16, 11]),
-        8: (5, [32, 64, 40, 60, 48, 64, 33, 50]),
-        9: (4, [36, 72, 64, 65, 40, 70, 50, 66]),
-        17: (4, [68, 136, 80, 100, 70, 120, 90, 110]),
+        1: (400, [4, 8, 5, 6, 7, 4]),
+        2: (6, [8, 16, 10, 12, 14, 9]),
+        8: (5, [32, 64, 40, 60, 48, 33]),
+        9: (4, [36, 72, 64, 65, 40, 70]),
+        17: (4, [68, 136, 80, 100, 70, 120]),
     }
     for chunks, (passes, lanes) in counts.items():
         assert 4 <= passes <= 8 or chunks == 1
+        assert len(lanes) == LANES
         for count in lanes:
             assert 0.25 <= count / (chunks * CHUNK_POSITIONS) <= 0.50
         add_layer(case, rng, chunks, passes, ALL_LANES, [counted_chunks(rng, chunks, count) for count in lanes])
@@ -212,22 +223,26 @@ def pass_end_layers(case, rng, layers, passes):
             assert 64 < layer.count(lane) <= 128
 
 
+# Counts at the queue's replay limit of 64 and around word ends, spread over two layers.
+REPLAY_COUNTS = [[0, 1, 16, 17, 48, 63], [64, 65, 47, 49, 80, 2]]
+
+
 def replay_limit_layer(case, rng, passes):
-    counts = [0, 1, 16, 17, 48, 63, 64, 65]
-    add_layer(case, rng, 6, passes, ALL_LANES, [counted_chunks(rng, 6, count) for count in counts])
+    for counts in REPLAY_COUNTS:
+        add_layer(case, rng, 6, passes, ALL_LANES, [counted_chunks(rng, 6, count) for count in counts])
 
 
 # Lanes that run without a lost cycle: every enabled lane has the same set-bit count in each chunk, the pass
 # keeps its one bitmap word, and the nonzeros do not fit the queue, so every pass end moves to the next word.
 # Columns: lane mask, bits of chunk 0, bits of chunk 6, bits of chunk 7 (the pass's last).
 STEADY_SHAPES = [
-    (0xFF, 1, 16, 3),
-    (0xCC, 1, 14, 0),
-    (0xCC, 2, 13, 4),
-    (0xFF, 3, 16, 13),
-    (0xCC, 4, 14, 15),
-    (0xFF, 4, 16, 12),
-    (0xFF, 2, 13, 2),
+    (0x3F, 1, 16, 3),
+    (0x3C, 1, 14, 0),
+    (0x3C, 2, 13, 4),
+    (0x3F, 3, 16, 13),
+    (0x3C, 4, 14, 15),
+    (0x3F, 4, 16, 12),
+    (0x3F, 2, 13, 2),
 ]
 
 
@@ -240,19 +255,20 @@ def steady_layers(case, rng, passes):
 
 
 # Lanes alone in their bitmap and nonzero banks read both words at once, so each waits for its nonzero words
-# with the bitmap present, and its first loop cycle takes 1 to 4 nonzeros before word 1 arrives.
+# with the bitmap present, and its first loop cycle takes 1 to 4 nonzeros before word 1 arrives. Each pair is
+# one lane of BM0 with one of BM1 in another nonzero bank.
 def start_layers(case, rng):
     counts = [CHUNK_POSITIONS, CHUNK_POSITIONS]
     for first in range(1, 5):
         for lane in range(4):
-            mask = 0x11 << lane
+            mask = (1 << lane) | (1 << (4 + lane % 2))
             add_layer(case, rng, 3, 1, mask, per_lane(mask, lambda lane: shaped_chunks(rng, [first] + counts)))
 
 
 def multipass():
     case = Case("multipass")
     rng = random.Random(0x5D04)
-    counts = [161, 175, 190, 207, 169, 222, 153, 185]
+    counts = [161, 175, 190, 207, 169, 222]
     layer = add_layer(case, rng, 40, 6, ALL_LANES, [counted_chunks(rng, 40, count) for count in counts])
     for lane in range(LANES):
         assert layer.count(lane) % 16 != 0, f"lane {lane} N is a multiple of 16"
@@ -261,7 +277,7 @@ def multipass():
     replay_limit_layer(case, rng, 3)
 
     # more than 32 nonzero words a pass
-    counts = [513, 520, 528, 544, 576, 600, 623, 640]
+    counts = [513, 520, 528, 544, 576, 623]
     add_layer(case, rng, 40, 2, ALL_LANES, [counted_chunks(rng, 40, count) for count in counts])
 
     start_layers(case, rng)
@@ -273,23 +289,36 @@ def fill():
     case = Case("fill")
     rng = random.Random(0x5D05)
 
-    # Layer 0 keeps its bitmap banks near their C = 9 peak with one loop cycle per chunk, while layer 1's beats,
-    # sent during layer 0, go to lanes that layer 0 leaves out, on the same banks.
-    first_mask = 0x77
-    second_mask = 0x88
+    # Layer 0 keeps BM0 near its C = 9 peak with one loop cycle per chunk, while layer 1's beats, sent during
+    # layer 0, go to lanes that layer 0 leaves out, on the same banks.
+    first_mask = 0x17
+    second_mask = 0x28
     first = add_layer(case, rng, 9, 12, first_mask, per_lane(first_mask, lambda lane: sparse_chunks(rng, 9, 2, 4)))
     second = add_layer(case, rng, 12, 3, second_mask, per_lane(second_mask, lambda lane: bernoulli_chunks(rng, 12, 0.25)))
 
+    # Beats that no built lane owns go in between: banks 6 and 7, NZ3, and BM1 words 128 to 255
     beats = case.fills[1]
-    for k, bank in enumerate((6, 7, 6, 7)):
-        beat = ((bank << 8) | rng.randint(0, 255), rng.getrandbits(128))
-        beats.insert(1 + k * (len(beats) + 1) // 4, beat)
+    unbuilt = [
+        (6 << 8) | rng.randint(0, 255),
+        (7 << 8) | rng.randint(0, 255),
+        (3 << 8) | rng.randint(0, 127),
+        (3 << 8) | rng.randint(128, 255),
+        (5 << 8) | rng.randint(128, 191),
+        (5 << 8) | rng.randint(192, 255),
+    ]
+    for k, address in enumerate(unbuilt):
+        beats.insert(1 + k * (len(beats) + 1) // len(unbuilt), (address, rng.getrandbits(128)))
+
+    # Layer 2 is the nonzero banks' busiest case, during which the testbench streams beats into NZ1
+    third = add_layer(case, rng, 17, 12, ALL_LANES, per_lane(ALL_LANES, lambda lane: counted_chunks(rng, 17, 65)))
 
     touched = {address for address, _ in beats}
     read = {address for address, _ in fill_beats(first)}
     assert not touched & read
-    assert sum(1 for address, _ in beats if address >> 8 in RESERVED_BANKS) == 4
+    assert sum(1 for address, _ in beats if not beat_built(address)) == len(unbuilt)
     assert second.mask & first.mask == 0
+    for lane in range(LANES):
+        assert third.count(lane) == 65
     return case
 
 
@@ -321,13 +350,14 @@ def mask():
     first = add_layer(case, rng, 12, 3, sparse_mask, bitmaps)
     assert first.enabled(2) and first.count(2) == 0
 
-    # full chunks
+    # full chunks, with the mask that software for eight lanes writes
     bitmaps = per_lane(ALL_LANES, lambda lane: bernoulli_chunks(rng, 16, 0.25))
-    for lane in (0, 3, 5, 6):
+    for lane in (0, 3, 5):
         bitmaps[lane] = [0xFFFF] * 16
     bitmaps[1] = [0xFFFF if c % 2 == 0 else 0 for c in range(16)]
-    second = add_layer(case, rng, 16, 2, ALL_LANES, bitmaps)
+    second = add_layer(case, rng, 16, 2, WRITTEN_MASK, bitmaps)
     assert second.count(0) == 256 and second.count(1) == 128
+    assert all(second.enabled(lane) for lane in range(LANES))
 
     add_layer(case, rng, 6, 2, 0, [None] * LANES)
     return case
@@ -397,6 +427,7 @@ def write_case(case, root=CASES):
 
     measured = case.measured if case.measured >= 0 else 0xFFFFFFFF
     summary = [len(case.layers), len(act_lines), len(fill_lines), len(beat_lines), rate, measured, measured_pairs]
+    summary.append(LANES)
     write_memh(folder / "summary.memh", [f"{word:08x}" for word in summary])
     write_memh(folder / "layers.memh", [f"{word:08x}" for word in layer_words])
     write_memh(folder / "acts.memh", act_lines)

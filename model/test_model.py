@@ -4,7 +4,11 @@ import unittest
 from pathlib import Path
 
 from swd_core import LANES, SLOTS, Layer, simulate
-from swd_model import BUILDERS, CASES, HEADER, fill, final_step, multipass, workload, write_case
+from swd_model import BUILDERS, CASES, HEADER, beat_built, fill, final_step, mask, multipass, workload, write_case
+
+# Layer record: C, P, mask, N of each lane, then the first chunk, first fill beat, fill beats, first beat and beats
+LAYER_WORDS = 8 + LANES
+FIRST_CHUNK = 3 + LANES
 
 
 # REFERENCE
@@ -218,6 +222,29 @@ class ModelRules(unittest.TestCase):
         crossings = {(s, r) for l, s, r, entry in ends if 0 < r < s}
         self.assertEqual(crossings, {(2, 1), (3, 1), (3, 2), (4, 1), (4, 2), (4, 3)})
 
+    def test_workload_uses_every_lane(self):
+        layer = workload().layers[0]
+        self.assertEqual(layer.mask, (1 << LANES) - 1)
+        run = simulate(layer)
+        for lane in range(LANES):
+            self.assertGreater(sum(len(beat.pairs) for beat in run.lane_beats(lane)), 0, f"lane {lane}")
+
+    def test_mask_written_for_eight_lanes(self):
+        layer = mask().layers[1]
+        self.assertEqual(layer.mask, 0xFF)
+        run = simulate(layer)
+        check_run(layer, run)
+        for lane in range(LANES):
+            self.assertEqual(len([beat for beat in run.lane_beats(lane) if beat.last]), layer.passes)
+
+    def test_beats_of_lanes_not_built(self):
+        built = [address for address in range(1 << 11) if beat_built(address)]
+        self.assertEqual(len(built), (128 + 64) * LANES)
+        for bank in (3, 6, 7):
+            self.assertFalse(any(beat_built((bank << 8) | word) for word in range(256)))
+        self.assertTrue(all(beat_built((5 << 8) | word) for word in range(128)))
+        self.assertFalse(any(beat_built((5 << 8) | word) for word in range(128, 256)))
+
     def test_checker_rejects_bad_streams(self):
         layer = workload().layers[1]
         for damage in ("drop", "swap", "last"):
@@ -252,7 +279,8 @@ def decode_layer(words, memory, acts):
             assert sum(bin(v).count("1") for v in bitmaps[lane]) == count, f"lane {lane} N"
         else:
             assert count == 0
-    chunk_bytes = [[(value >> (8 * j)) & 0xFF for j in range(16)] for value in acts[words[11]:words[11] + chunks * passes]]
+    first = words[FIRST_CHUNK]
+    chunk_bytes = [[(value >> (8 * j)) & 0xFF for j in range(16)] for value in acts[first:first + chunks * passes]]
     return Layer(chunks, passes, mask, bitmaps, nonzeros, chunk_bytes)
 
 
@@ -261,12 +289,12 @@ def apply_fill(memory, beat):
     data = beat & ((1 << 128) - 1)
     assert beat >> 139 == 0
     bank, word = address >> 8, address & 0xFF
-    if bank < 4:
+    if not beat_built(address):
+        memory["dropped"] += 1
+    elif bank < 4:
         memory["nz"][(2 * bank + (word >> 7), word & 0x7F)] = data
-    elif bank < 6:
-        memory["bm"][(4 * (bank - 4) + (word >> 6), word & 0x3F)] = data
     else:
-        memory["reserved"] += 1
+        memory["bm"][(4 * (bank - 4) + (word >> 6), word & 0x3F)] = data
 
 
 class CaseFiles(unittest.TestCase):
@@ -303,23 +331,24 @@ class CaseFiles(unittest.TestCase):
         fills = read_memh(folder / "fills.memh")
         beats = read_memh(folder / "beats.memh")
         count = summary[0]
-        self.assertEqual(len(summary), 7)
-        self.assertEqual(len(words), 16 * count)
+        self.assertEqual(len(summary), 8)
+        self.assertEqual(summary[7], LANES)
+        self.assertEqual(len(words), LAYER_WORDS * count)
         self.assertEqual(summary[1:4], [len(acts), len(fills), len(beats)])
 
-        memory = {"bm": {}, "nz": {}, "reserved": 0}
+        memory = {"bm": {}, "nz": {}, "dropped": 0}
         act_index = fill_index = beat_index = 0
         for k in range(count):
-            layer_words = words[16 * k:16 * k + 16]
-            self.assertEqual(layer_words[11], act_index)
-            self.assertEqual(layer_words[12], fill_index)
-            self.assertEqual(layer_words[14], beat_index)
-            for beat in fills[fill_index:fill_index + layer_words[13]]:
+            layer_words = words[LAYER_WORDS * k:LAYER_WORDS * k + LAYER_WORDS]
+            self.assertEqual(layer_words[FIRST_CHUNK], act_index)
+            self.assertEqual(layer_words[FIRST_CHUNK + 1], fill_index)
+            self.assertEqual(layer_words[FIRST_CHUNK + 3], beat_index)
+            for beat in fills[fill_index:fill_index + layer_words[FIRST_CHUNK + 2]]:
                 apply_fill(memory, beat)
             layer = decode_layer(layer_words, memory, acts)
 
             expected = reference_beats(layer)
-            lines = beats[beat_index:beat_index + layer_words[15]]
+            lines = beats[beat_index:beat_index + layer_words[FIRST_CHUNK + 4]]
             self.assertEqual(len(lines), len(expected))
             for value, (lane, pairs, last) in zip(lines, expected):
                 self.assertEqual(value >> 88, k)
@@ -331,8 +360,8 @@ class CaseFiles(unittest.TestCase):
                 self.assertEqual(value & ((1 << 64) - 1), packed)
 
             act_index += layer_words[0] * layer_words[1]
-            fill_index += layer_words[13]
-            beat_index += layer_words[15]
+            fill_index += layer_words[FIRST_CHUNK + 2]
+            beat_index += layer_words[FIRST_CHUNK + 4]
         self.assertEqual((act_index, fill_index, beat_index), (len(acts), len(fills), len(beats)))
 
         if summary[5] == 0xFFFFFFFF:
@@ -341,7 +370,7 @@ class CaseFiles(unittest.TestCase):
             self.assertGreater(summary[4], 0)
             self.assertEqual(summary[6], sum((value >> 80) & 0xF for value in beats if value >> 88 == summary[5]))
         if name == "fill":
-            self.assertEqual(memory["reserved"], 4)
+            self.assertEqual(memory["dropped"], 6)
 
     def test_fill_beats_miss_running_layer(self):
         case = fill()
@@ -351,10 +380,12 @@ class CaseFiles(unittest.TestCase):
             words = read_memh(Path(folder) / "fill" / "layers.memh")
             acts = read_memh(Path(folder) / "fill" / "acts.memh")
             fills = read_memh(Path(folder) / "fill" / "fills.memh")
-        memory = {"bm": {}, "nz": {}, "reserved": 0}
-        for beat in fills:
+        # layer 2 rewrites every lane's first words, so the fill stops after layer 1's beats
+        second = words[LAYER_WORDS:2 * LAYER_WORDS]
+        memory = {"bm": {}, "nz": {}, "dropped": 0}
+        for beat in fills[:second[FIRST_CHUNK + 1] + second[FIRST_CHUNK + 2]]:
             apply_fill(memory, beat)
-        late = decode_layer(words[:16], memory, acts)
+        late = decode_layer(words[:LAYER_WORDS], memory, acts)
         self.assertEqual(reference_beats(late), reference_beats(first))
 
 

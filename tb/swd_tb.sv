@@ -1,10 +1,24 @@
 module swd_tb;
 
-  localparam int LANES = 8;
+  localparam int LANES = 6;
+  localparam int MAP_LANES = 8;                  // lanes that the register and fill maps have room for
+  localparam logic [7:0] BUILT_MASK = 8'((1 << LANES) - 1);
   localparam int MAX_LAYERS = 64;
   localparam int MAX_ACTS = 32768;
   localparam int MAX_FILLS = 16384;
   localparam int MAX_BEATS = 65536;
+  localparam int SCRATCH = 64;                   // fill beats at the end of the array that tests write
+
+  // LAYER RECORD
+  // C, P, mask, N of each lane, then the first chunk, first fill beat, fill beats, first beat and beats
+  localparam int MASK_FIELD = 2;
+  localparam int NZ_FIELD = 3;
+  localparam int FIRST_CHUNK = NZ_FIELD + LANES;
+  localparam int FIRST_FILL = FIRST_CHUNK + 1;
+  localparam int FILL_BEATS = FIRST_CHUNK + 2;
+  localparam int FIRST_BEAT = FIRST_CHUNK + 3;
+  localparam int LAYER_BEATS = FIRST_CHUNK + 4;
+  localparam int LAYER_WORDS = FIRST_CHUNK + 5;
 
   // REGISTER MAP
   localparam logic [11:0] CTRL = 12'h000;
@@ -114,7 +128,7 @@ module swd_tb;
 
   // CASE
   logic [31:0]  summary [16];
-  logic [31:0]  layers [16*MAX_LAYERS];
+  logic [31:0]  layers [LAYER_WORDS*MAX_LAYERS];
   logic [127:0] acts [MAX_ACTS];
   logic [139:0] fills [MAX_FILLS];
   logic [95:0]  beats [MAX_BEATS];
@@ -218,9 +232,17 @@ module swd_tb;
   bit      busy_to_done = 1'b0;          // a START is pending or its layer runs
 
   // MONITOR STATE
-  logic [95:0] expected [LANES][$];
-  int          expected_chunk [LANES][$];
+  // Arrays of queues have MAP_LANES entries, since Verilator 5.046 loses the pushes to an element of such an array
+  // when its size is not a power of two.
+  logic [95:0] expected [MAP_LANES][$];
+  int          expected_chunk [MAP_LANES][$];
   int          armed_layer = -1;
+  longint      layer_first_pair = -1;              // edges that took the layer's first and last pairs
+  longint      layer_last_pair = -1;
+  longint      accepted_at_first_pair = 0;         // fill beats taken and written by those edges
+  longint      accepted_at_last_pair = 0;
+  longint      written_at_first_pair = 0;
+  longint      written_at_last_pair = 0;
   int          remaining_beats = 0;
   longint      layer_pairs_expected = 0;
   longint      layer_pairs_taken = 0;
@@ -266,7 +288,7 @@ module swd_tb;
 
   // CASE ACCESS
   function automatic int layer_field(int layer, int field);
-    return int'(layers[16*layer+field]);
+    return int'(layers[LAYER_WORDS*layer+field]);
   endfunction
 
   function automatic int layer_chunks(int layer);
@@ -274,7 +296,7 @@ module swd_tb;
   endfunction
 
   function automatic int layer_end_chunk(int layer);
-    return layer_field(layer, 11) + layer_chunks(layer);
+    return layer_field(layer, FIRST_CHUNK) + layer_chunks(layer);
   endfunction
 
   function automatic bit file_exists(string path);
@@ -302,7 +324,11 @@ module swd_tb;
     fill_total = int'(summary[2]);
     beat_total = int'(summary[3]);
     measured_layer = int'(summary[5]);
-    if (layer_total < 1 || layer_total > MAX_LAYERS || act_total > MAX_ACTS || fill_total > MAX_FILLS - 2 ||
+    if (summary[7] != 32'(LANES)) begin
+      fail($sformatf("case %s was written for %0d lanes, the bench has %0d", name, summary[7], LANES));
+      return;
+    end
+    if (layer_total < 1 || layer_total > MAX_LAYERS || act_total > MAX_ACTS || fill_total > MAX_FILLS - SCRATCH ||
         beat_total > MAX_BEATS) begin
       fail($sformatf("case %s does not fit the bench (%0d layers, %0d chunks, %0d fill beats, %0d beats)",
                      name, layer_total, act_total, fill_total, beat_total));
@@ -315,11 +341,12 @@ module swd_tb;
     $display("case %s: %0d layers, %0d chunks, %0d fill beats, %0d beats, measured layer %0d", name, layer_total,
              act_total, fill_total, beat_total, measured_layer);
     for (int k = 0; k < layer_total; k++) begin
-      if (k > 0 && layer_field(k, 11) != layer_end_chunk(k - 1))
+      if (k > 0 && layer_field(k, FIRST_CHUNK) != layer_end_chunk(k - 1))
         fail($sformatf("case %s: layer %0d does not start where layer %0d's chunks end", name, k, k - 1));
       $display("  layer %0d: C %0d, P %0d, mask %02h, chunks %0d from %0d, fill %0d from %0d, beats %0d from %0d",
-               k, layer_field(k, 0), layer_field(k, 1), layer_field(k, 2), layer_chunks(k), layer_field(k, 11),
-               layer_field(k, 13), layer_field(k, 12), layer_field(k, 15), layer_field(k, 14));
+               k, layer_field(k, 0), layer_field(k, 1), layer_field(k, MASK_FIELD), layer_chunks(k),
+               layer_field(k, FIRST_CHUNK), layer_field(k, FILL_BEATS), layer_field(k, FIRST_FILL),
+               layer_field(k, LAYER_BEATS), layer_field(k, FIRST_BEAT));
     end
   endfunction
 
@@ -330,12 +357,12 @@ module swd_tb;
     int word;
     bank = int'(beat[138:136]);
     word = int'(beat[135:128]);
-    if (bank == 4 || bank == 5)
-      bitmap_shadow[4*(bank-4) + word/64][word%64] = beat[127:0];
-    else if (bank >= 6) begin
+    if (!word_built(bank, word)) begin
       reserved_accepted++;
       reserved_since_clear++;
     end
+    else if (bank == 4 || bank == 5)
+      bitmap_shadow[4*(bank-4) + word/64][word%64] = beat[127:0];
   endfunction
 
   // PAIR READY DRIVER
@@ -432,6 +459,20 @@ module swd_tb;
     else if (bank < 6)
       return bank - 4 < (LANES + 3) / 4;
     return 1'b0;
+  endfunction
+
+  // A beat is written only when the lane that owns its word is built. At six lanes that leaves out NZ3 and BM1
+  // words 128 to 255 as well as banks 6 and 7.
+  function automatic int word_lane(int bank, int word);
+    if (bank < 4)
+      return 2 * bank + word / 128;
+    else if (bank < 6)
+      return 4 * (bank - 4) + word / 64;
+    return -1;
+  endfunction
+
+  function automatic bit word_built(int bank, int word);
+    return word_lane(bank, word) >= 0 && word_lane(bank, word) < LANES;
   endfunction
 
   function automatic string fill_text(fill_beat_t beat);
@@ -547,7 +588,7 @@ module swd_tb;
     // Input register to queue, with room counted before the edge
     moved = 1'b0;
     if (model_input_valid) begin
-      if (!bank_present(model_input.bank))
+      if (!word_built(model_input.bank, model_input.word))
         moved = 1'b1;
       else if (size[model_input.bank] < 2) begin
         model_queue[model_input.bank][model_count[model_input.bank]] = model_input;
@@ -567,7 +608,8 @@ module swd_tb;
     else if (fill_taken.size() > 0 && fill_taken[0].taken < step)
       fail($sformatf("%s was skipped by the fill model", fill_text(fill_taken[0])));
 
-    expected = !model_input_valid || !bank_present(model_input.bank) || model_count[model_input.bank] < 2;
+    expected = !model_input_valid || !word_built(model_input.bank, model_input.word) ||
+               model_count[model_input.bank] < 2;
     if (!expected)
       model_full_edges++;
     if (edge_in_core_reset(step) || test_mode)
@@ -715,6 +757,14 @@ module swd_tb;
     layer_pairs_taken += longint'(count);
 
     if (count > 0) begin
+      if (layer_first_pair < 0) begin
+        layer_first_pair = now;
+        accepted_at_first_pair = fill_accepted;
+        written_at_first_pair = model_written;
+      end
+      layer_last_pair = now;
+      accepted_at_last_pair = fill_accepted;
+      written_at_last_pair = model_written;
       if (first_pair_edge[lane] < 0) begin
         first_pair_edge[lane] = now;
         first_pair_chunk[lane] = chunk;
@@ -826,7 +876,7 @@ module swd_tb;
       PAIR_COUNT: return "PAIR_COUNT";
       CONFIG: return "CONFIG";
       default:
-        if (address >= NZ_COUNT && address < NZ_COUNT + 12'(4*LANES))
+        if (address >= NZ_COUNT && address < NZ_COUNT + 12'(4*MAP_LANES))
           return $sformatf("NZ_COUNT%0d", (address - NZ_COUNT) / 4);
         else
           return $sformatf("offset %03h", address);
@@ -1092,8 +1142,9 @@ module swd_tb;
     end
   endfunction
 
-  // A write to CHUNKS, PASSES or NZ_COUNT that is not refused for BUSY takes one wait state, and so does CTRL
-  // while BUSY or CORE_RESET reads 1, which the bench does not always know.
+  // A write to CHUNKS, PASSES or NZ_COUNT of a built lane that is not refused for BUSY takes one wait state, and
+  // so does CTRL while BUSY or CORE_RESET reads 1, which the bench does not always know. The counts of lanes that
+  // are not built are unmapped.
   function automatic int write_waits(logic [11:0] address);
     if (address == CHUNKS || address == PASSES || (address >= NZ_COUNT && address < NZ_COUNT + 12'(4*LANES)))
       return 1;
@@ -1158,18 +1209,36 @@ module swd_tb;
       fail($sformatf("STATUS bit %0d did not reach %0d (STATUS %h)", field, value, status));
   endtask
 
+  // LANE_MASK resets to all lanes, and its bits of lanes that are not built read 0. CONFIG gives the revision and
+  // LANES. Every count in the map resets to 0, built or not.
+  localparam logic [31:0] CONFIG_VALUE = {24'h0, 4'd1, 4'(LANES)};
+
   task automatic check_reset_values(string why);
     logic [11:0] address;
     logic [31:0] value;
-    for (int i = 0; i < 4 + LANES; i++) begin
+    for (int i = 0; i < 4 + MAP_LANES; i++) begin
       address = i < 4 ? 12'(CHUNKS + 12'(4*i)) : 12'(NZ_COUNT + 12'(4*(i-4)));
-      value = i == 0 || i == 1 ? 32'd1 : (i == 2 ? 32'hFF : 32'd0);
+      value = i == 0 || i == 1 ? 32'd1 : (i == 2 ? 32'(BUILT_MASK) : 32'd0);
       if (i == 3) begin
         address = CONFIG;
-        value = 32'h18;
+        value = CONFIG_VALUE;
       end
       reg_check(address, value, why);
     end
+  endtask
+
+  // The fields sized by LANES at a layer's settings: the mask reads back without the bits of lanes that are not
+  // built, and the counts of those lanes ignore writes and leave the built lanes' counts alone.
+  task automatic check_lane_fields(int layer);
+    for (int lane = LANES; lane < MAP_LANES; lane++) begin
+      reg_write(NZ_COUNT + 12'(4*lane), 32'(2048 - lane));
+      reg_check(NZ_COUNT + 12'(4*lane), 32'h0, "count of a lane that is not built");
+    end
+    reg_check(LANE_MASK, 32'(layer_field(layer, MASK_FIELD)) & 32'(BUILT_MASK),
+              "mask bits of lanes that are not built");
+    for (int lane = 0; lane < LANES; lane++)
+      reg_check(NZ_COUNT + 12'(4*lane), 32'(layer_field(layer, NZ_FIELD + lane)), "each lane's own count");
+    reg_check(CONFIG, CONFIG_VALUE, "lanes built");
   endtask
 
   task automatic fabric_reset_hold(int cycles);
@@ -1263,6 +1332,8 @@ module swd_tb;
     remaining_beats = 0;
     layer_pairs_expected = 0;
     layer_pairs_taken = 0;
+    layer_first_pair = -1;
+    layer_last_pair = -1;
   endfunction
 
   // A steady layer never costs a lane a loop cycle while pair_ready is high: every enabled lane has the same
@@ -1279,7 +1350,7 @@ module swd_tb;
     int cycles [8];
     chunks = layer_field(layer, 0);
     passes = layer_field(layer, 1);
-    mask = layer_field(layer, 2);
+    mask = layer_field(layer, MASK_FIELD);
     if (chunks > 8 || mask == 0)
       return 1'b0;
     first = -1;
@@ -1322,10 +1393,10 @@ module swd_tb;
     reset_lane_records();
     chunks = layer_field(layer, 0);
     passes = layer_field(layer, 1);
-    mask = layer_field(layer, 2);
-    first_chunk = layer_field(layer, 11);
-    first_beat = layer_field(layer, 14);
-    count = layer_field(layer, 15);
+    mask = layer_field(layer, MASK_FIELD);
+    first_chunk = layer_field(layer, FIRST_CHUNK);
+    first_beat = layer_field(layer, FIRST_BEAT);
+    count = layer_field(layer, LAYER_BEATS);
 
     for (int i = first_beat; i < first_beat + count; i++) begin
       beat = beats[i];
@@ -1387,9 +1458,9 @@ module swd_tb;
   task automatic prepare_layer(int layer, bit send_fill, bit wait_window);
     int first_chunk;
     int window;
-    first_chunk = layer_field(layer, 11);
+    first_chunk = layer_field(layer, FIRST_CHUNK);
     if (send_fill)
-      fill_send(layer_field(layer, 12), layer_field(layer, 13));
+      fill_send(layer_field(layer, FIRST_FILL), layer_field(layer, FILL_BEATS));
     wait_fill_idle(20000);
     if (wait_window) begin
       window = layer_chunks(layer) < 4 ? layer_chunks(layer) : 4;
@@ -1401,12 +1472,16 @@ module swd_tb;
     end
   endtask
 
+  bit lane_fields_checked = 1'b0;
+
   task automatic write_settings(int layer);
     reg_write(CHUNKS, 32'(layer_field(layer, 0)));
     reg_write(PASSES, 32'(layer_field(layer, 1)));
-    reg_write(LANE_MASK, 32'(layer_field(layer, 2)));
+    reg_write(LANE_MASK, 32'(layer_field(layer, MASK_FIELD)));
     for (int lane = 0; lane < LANES; lane++)
-      reg_write(NZ_COUNT + 12'(4*lane), 32'(layer_field(layer, 3 + lane)));
+      reg_write(NZ_COUNT + 12'(4*lane), 32'(layer_field(layer, NZ_FIELD + lane)));
+    if (lane_fields_checked)
+      check_lane_fields(layer);
   endtask
 
   task automatic start_layer(int layer);
@@ -1518,8 +1593,9 @@ module swd_tb;
       found[index]++;
     end
     foreach (found[i])
-      if (found[i] != 2)
-        fail($sformatf("bank %s has %0d SRAMs, expected 2", bank_name(i), found[i]));
+      if (found[i] != (bank_present(i) ? 2 : 0))
+        fail($sformatf("bank %s has %0d SRAMs, expected %0d at %0d lanes", bank_name(i), found[i],
+                       bank_present(i) ? 2 : 0, LANES));
     bank_pairs_known = 1'b1;
   endfunction
 
@@ -1541,12 +1617,12 @@ module swd_tb;
   endfunction
 
   function automatic void check_reads(string what, int chunks, int passes, int mask, int counts [LANES]);
-    int      want_bitmap [LANES][$];
-    int      want_nonzero [LANES][$];
-    int      seen_bitmap [LANES][$];
-    int      seen_nonzero [LANES][$];
-    longint  cycle_bitmap [LANES][$];
-    longint  cycle_nonzero [LANES][$];
+    int      want_bitmap [MAP_LANES][$];
+    int      want_nonzero [MAP_LANES][$];
+    int      seen_bitmap [MAP_LANES][$];
+    int      seen_nonzero [MAP_LANES][$];
+    longint  cycle_bitmap [MAP_LANES][$];
+    longint  cycle_nonzero [MAP_LANES][$];
     swd_sram_log_pkg::access_t first [$];
     swd_sram_log_pkg::access_t second [$];
     swd_sram_log_pkg::access_t entry;
@@ -1596,6 +1672,11 @@ module swd_tb;
 
       // Nonzero bank k: address bit 7 is the lane of the pair. Bitmap bank j: bits 7:6 are the lane of the four.
       foreach (first[i]) begin
+        if (!word_built(index, first[i].address)) begin
+          fail($sformatf("%s: bank %s read word %02h at cycle %0d, which belongs to lane %0d, not built", what,
+                         bank_name(index), first[i].address, first[i].cycle, word_lane(index, first[i].address)));
+          continue;
+        end
         if (index < 4) begin
           lane = 2 * index + first[i].address / 128;
           seen_nonzero[lane].push_back(first[i].address % 128);
@@ -1620,9 +1701,9 @@ module swd_tb;
   function automatic void check_layer_reads(int layer);
     int counts [LANES];
     for (int lane = 0; lane < LANES; lane++)
-      counts[lane] = layer_field(layer, 3 + lane);
-    check_reads($sformatf("layer %0d", layer), layer_field(layer, 0), layer_field(layer, 1), layer_field(layer, 2),
-                counts);
+      counts[lane] = layer_field(layer, NZ_FIELD + lane);
+    check_reads($sformatf("layer %0d", layer), layer_field(layer, 0), layer_field(layer, 1),
+                layer_field(layer, MASK_FIELD), counts);
   endfunction
 
   function automatic void check_no_reads(string why);
@@ -1648,7 +1729,7 @@ module swd_tb;
     int     kind;
     int     bank;
 
-    mask = layer_field(layer, 2);
+    mask = layer_field(layer, MASK_FIELD);
     qualified = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       if (!mask[lane] || bitmap_shadow[lane][0][15:0] == 16'h0)
@@ -1672,7 +1753,7 @@ module swd_tb;
         fail($sformatf("lane %0d: no SRAM read of its bitmap or nonzero word 0 was logged after START", lane));
         continue;
       end
-      if (bitmap_read > nonzero_read || first_pair_chunk[lane] != layer_field(layer, 11))
+      if (bitmap_read > nonzero_read || first_pair_chunk[lane] != layer_field(layer, FIRST_CHUNK))
         continue;
       qualified++;
       $display("lane %0d: bitmap read at %0d, nonzero read at %0d, first pair taken at %0d, latency %0d", lane,
@@ -1730,12 +1811,12 @@ module swd_tb;
   task automatic restart_streams(int layer);
     act_pending = 1'b0;
     act_gap = 0;
-    act_index = layer_field(layer, 11);
+    act_index = layer_field(layer, FIRST_CHUNK);
     act_limit = layer_end_chunk(layer);
     fill_repeat_first = -1;
     fill_pending = 1'b0;
-    fill_index = layer_field(layer, 12);
-    fill_limit = layer_field(layer, 12) + layer_field(layer, 13);
+    fill_index = layer_field(layer, FIRST_FILL);
+    fill_limit = layer_field(layer, FIRST_FILL) + layer_field(layer, FILL_BEATS);
   endtask
 
   longint power_up_release = 0;
@@ -1767,7 +1848,7 @@ module swd_tb;
       fail("workload case needs a measured layer followed by another");
       return;
     end
-    act_limit = layer_field(layer, 11);
+    act_limit = layer_field(layer, FIRST_CHUNK);
     run_layers(0, layer - 1);
 
     // Sustained layer
@@ -1783,7 +1864,7 @@ module swd_tb;
     start_layer(next);
     wait_clk(40);
     feed = layer_chunks(next) < 64 ? layer_chunks(next) : 64;
-    latency_first_chunk = layer_field(next, 11);
+    latency_first_chunk = layer_field(next, FIRST_CHUNK);
     latency_end_chunk = latency_first_chunk + feed;
     latency_on = 1'b1;
     for (int chunk = 0; chunk < feed; chunk++) begin
@@ -1840,7 +1921,7 @@ module swd_tb;
     logic [31:0] status;
     @(posedge clk);
     act_pending = 1'b0;
-    act_index = layer_field(layer, 11);
+    act_index = layer_field(layer, FIRST_CHUNK);
     act_limit = layer_end_chunk(layer);
     prepare_layer(layer, 1'b0, 1'b1);
     wait_status(BUSY, 1'b0, 200, status);
@@ -1867,8 +1948,8 @@ module swd_tb;
   // A pass boundary known only from C could not prefetch the next pass's word 0, lost cycles on every pass and
   // paired stale nonzero words with the next pass's activations.
   task automatic test_multipass();
-    int below [LANES] = '{16, 64, 65, 66, 67, 80, 81, 96};
-    int above [LANES] = '{0, 98, 113, 129, 136, 144, 200, 2048};
+    int below [LANES] = '{16, 64, 65, 67, 80, 96};
+    int above [LANES] = '{0, 98, 113, 136, 200, 2048};
     int last;
     act_limit = act_total;
     run_layers(0, layer_total - 1);
@@ -1878,16 +1959,28 @@ module swd_tb;
     rerun_with_counts(last, above);
     @(posedge clk);
     act_pending = 1'b0;
-    act_index = layer_field(last, 11);
+    act_index = layer_field(last, FIRST_CHUNK);
     act_limit = layer_end_chunk(last);
     prepare_layer(last, 1'b0, 1'b1);
     start_layer(last);
     finish_layer(last, 0);
   endtask
 
+  // Software written for eight lanes sets mask 0xFF. The six built lanes must run the layer and finish it, since a
+  // mask bit kept for a lane that is not built would hold slot 0 forever. Every layer's settings read back here
+  // with the fields sized by LANES.
   task automatic test_mask();
+    bit full_mask;
+    full_mask = 1'b0;
+    for (int layer = 0; layer < layer_total; layer++)
+      if (layer_field(layer, MASK_FIELD) == 8'hFF)
+        full_mask = 1'b1;
+    if (!full_mask)
+      fail("mask case has no layer with mask FF");
+    lane_fields_checked = 1'b1;
     act_limit = act_total;
     run_layers(0, layer_total - 1);
+    lane_fields_checked = 1'b0;
   endtask
 
   // A lane whose bitmap word came after its nonzero word took the empty chunk register for a zero chunk and
@@ -1898,38 +1991,43 @@ module swd_tb;
     run_layers(0, layer_total - 1);
   endtask
 
-  // Fill during a running layer: the next layer's beats go to lanes that the running layer leaves out, and two
-  // beats go to the reserved banks. No run used to fill a bank's write queue, so a queue that lost track of its
-  // second entry passed them all. A burst to BM0 therefore comes first, while lanes 0 to 2 read it every pass.
+  // Fill during a running layer: the next layer's beats go to lanes that the running layer leaves out, and some
+  // go to words that no built lane owns. No run used to fill a bank's write queue, so a queue that lost track of
+  // its second entry passed them all. A burst to BM0 therefore comes first, while lanes 0 to 2 read it every pass.
+  // Layer 2 then keeps the nonzero banks at their busiest while beats stream into NZ1.
   task automatic test_fill();
     localparam int BURST_BEATS = 12;
+    localparam int STREAM_BEATS = 32;
     int          layer_mask;
     int          send_first;
     int          send_end;
-    int          bank;
-    int          word;
     int          lane;
+    int          dropped;
     longint      writes_before;
     longint      accepted_before;
     longint      full_before;
     int          burst_first;
+    int          stream_first;
     logic [31:0] status;
 
-    if (layer_total < 2) begin
-      fail("fill case needs two layers");
+    if (layer_total != 3) begin
+      fail("fill case needs three layers");
       return;
     end
     act_limit = act_total;
-    layer_mask = layer_field(0, 2);
-    send_first = layer_field(0, 12) + layer_field(0, 13);
-    send_end = layer_total > 2 ? layer_field(2, 12) : fill_total;
+    layer_mask = layer_field(0, MASK_FIELD);
+    send_first = layer_field(0, FIRST_FILL) + layer_field(0, FILL_BEATS);
+    send_end = layer_field(2, FIRST_FILL);
+    dropped = 0;
     for (int i = send_first; i < send_end; i++) begin
-      bank = int'(fills[i][138:136]);
-      word = int'(fills[i][135:128]);
-      lane = bank < 4 ? 2 * bank + word / 128 : (bank < 6 ? 4 * (bank - 4) + word / 64 : -1);
-      if (lane >= 0 && layer_mask[lane])
+      lane = word_lane(int'(fills[i][138:136]), int'(fills[i][135:128]));
+      if (lane >= LANES || lane < 0)
+        dropped++;
+      else if (layer_mask[lane])
         fail($sformatf("fill case: beat %0d writes lane %0d, which layer 0 reads", i, lane));
     end
+    if (dropped == 0)
+      fail("fill case: layer 1's beats hold none to a word that no built lane owns");
     fills[MAX_FILLS-2] = {1'b0, 3'd6, 8'h15, 128'h0123_4567_89ab_cdef_0f1e_2d3c_4b5a_6978};
     fills[MAX_FILLS-1] = {1'b0, 3'd7, 8'hea, 128'hfedc_ba98_7654_3210_f0e1_d2c3_b4a5_9687};
 
@@ -1972,24 +2070,126 @@ module swd_tb;
     wait_clk(60);
     reg_read(STATUS, status);
     if (!status[FILL_ERROR])
-      fail($sformatf("FILL_ERROR not set after beats to banks 6 and 7 (STATUS %h)", status));
+      fail($sformatf("FILL_ERROR not set after %0d beats to words that no built lane owns (STATUS %h)", dropped + 2,
+                     status));
     reg_write(STATUS, 32'h1 << FILL_ERROR);
     reg_read(STATUS, status);
     if (status[FILL_ERROR])
       fail("FILL_ERROR not cleared by writing 1");
     reserved_since_clear = 0;
 
+    single_beats(MAX_FILLS - SCRATCH);
+
     prepare_layer(1, 1'b0, 1'b1);
     start_layer(1);
     finish_layer(1, 0);
-    run_layers(2, layer_total - 1);
+
+    // Layer 2 with beats streaming into lane 2's NZ1 words 16 to 47, which no layer reads
+    stream_first = MAX_FILLS - SCRATCH + 16;
+    for (int layer = 0; layer < layer_total; layer++)
+      if (layer_field(layer, NZ_FIELD + 2) > 256)
+        fail($sformatf("fill case: layer %0d reads lane 2's NZ1 words from 16, which the stream writes", layer));
+    for (int i = 0; i < STREAM_BEATS; i++)
+      fills[stream_first + i] = {1'b0, 3'd1, 8'(8'h10 + i), {16{8'(8'h40 + i)}}};
+    busiest_nonzero_bank(2, stream_first, STREAM_BEATS);
+  endtask
+
+  // Beats to words that no built lane owns are taken, dropped and flagged, one at a time: banks 6 and 7, both
+  // halves of NZ3 and both quarters of BM1's words 128 to 255. The last BM1 words of lanes 4 and 5, which no layer
+  // reads, must still be written and raise no flag.
+  task automatic single_beats(int first);
+    logic [10:0] addresses [8] = '{11'h600, 11'h7FF, 11'h300, 11'h3FF, 11'h580, 11'h5FF, 11'h53F, 11'h57F};
+    bit          built;
+    longint      writes_before;
+    logic [31:0] status;
+
+    for (int i = 0; i < 8; i++) begin
+      fills[first + i] = {1'b0, addresses[i], {8{16'(16'hC0DE + i)}}};
+      built = word_built(int'(addresses[i][10:8]), int'(addresses[i][7:0]));
+      writes_before = swd_sram_log_pkg::write_count;
+      fill_send(first + i, 1);
+      wait_fill_idle(100);
+      wait_fill_written(100, $sformatf("after the beat to %03h", addresses[i]));
+      wait_clk(40);
+      if (swd_sram_log_pkg::write_count != writes_before + (built ? 2 : 0))
+        fail($sformatf("beat to bank %0d word %02h: %0d SRAM writes, expected %0d", addresses[i][10:8],
+                       addresses[i][7:0], swd_sram_log_pkg::write_count - writes_before, built ? 2 : 0));
+      if (built) begin
+        reg_read(STATUS, status);
+        if (status[FILL_ERROR])
+          fail($sformatf("FILL_ERROR set by a beat to bank %0d word %02h, which lane %0d owns (STATUS %h)",
+                         addresses[i][10:8], addresses[i][7:0], word_lane(int'(addresses[i][10:8]),
+                         int'(addresses[i][7:0])), status));
+      end
+      else begin
+        wait_status(FILL_ERROR, 1'b1, 40, status);
+        reg_write(STATUS, 32'h1 << FILL_ERROR);
+        reg_check(STATUS, 32'h0, $sformatf("FILL_ERROR of the beat to %03h cleared by writing 1", addresses[i]));
+        reserved_since_clear = 0;
+      end
+    end
+  endtask
+
+  // At C = 17 and N = 65 each lane reads five nonzero words a pass, so a nonzero bank is read 10 times in a pass
+  // of at least 17 cycles, and the fill gets every other cycle. From the layer's first pair to its last (S edges,
+  // P passes), a bank is read at most 10P times while S is at least 17P - 1, so at least (7S - 10) / 17 cycles are
+  // free. With beats offered at every edge, the port must take at least that many in the span, less the three
+  // that the input register and the bank's queue hold.
+  task automatic busiest_nonzero_bank(int layer, int stream_first, int stream_beats);
+    longint span;
+    longint accepted;
+    longint written;
+    longint bound;
+    longint reads;
+    int     waited;
+    int     mask;
+
+    mask = layer_field(layer, MASK_FIELD);
+    for (int lane = 0; lane < LANES; lane++)
+      if (layer_field(layer, 0) != 17 || layer_field(layer, NZ_FIELD + lane) != 65 || !mask[lane])
+        fail($sformatf("fill case: layer %0d must run every lane at C = 17 and N = 65", layer));
+    prepare_layer(layer, 1'b1, 1'b1);
+    start_layer(layer);
+
+    // The core takes START only with the fill unit empty, so the stream begins with the layer's first read.
+    waited = 0;
+    while (swd_sram_log_pkg::reads.size() == 0 && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    fill_send(stream_first, stream_beats);
+    fill_repeat_first = stream_first;
+    finish_layer(layer, 0);
+    @(posedge clk);
+    fill_repeat_first = -1;
+    wait_fill_idle(200);
+    wait_fill_written(200, "after the stream into NZ1");
+
+    span = layer_last_pair - layer_first_pair + 1;
+    accepted = accepted_at_last_pair - accepted_at_first_pair;
+    written = written_at_last_pair - written_at_first_pair;
+    reads = 0;
+    foreach (layer_reads[i])
+      if (layer_reads[i].sram == bank_srams[1][0] && layer_reads[i].cycle >= layer_first_pair &&
+          layer_reads[i].cycle <= layer_last_pair)
+        reads++;
+    bound = (7 * span - 10) / 17 - 3;
+    $display("layer %0d (C = 17, N = 65): %0d edges from first to last pair, NZ1 read %0d times and written %0d, %s",
+             layer, span, reads, written, $sformatf("%0d beats taken (bound %0d)", accepted, bound));
+    if (layer_first_pair < 0)
+      fail($sformatf("layer %0d sent no pair", layer));
+    else if (accepted < bound)
+      fail($sformatf("fill took %0d beats in %0d edges of the C = 17, N = 65 layer, expected at least %0d", accepted,
+                     span, bound));
+    if (reads + written < span - 3)
+      fail($sformatf("NZ1 idle on %0d of %0d edges while fill beats waited", span - reads - written, span));
   endtask
 
   // Chunks offered with no layer running: the window takes four and keeps them, none retired, until START.
   task automatic hold_window(int layer, longint until_cycle);
     int first_chunk;
     int window;
-    first_chunk = layer_field(layer, 11);
+    first_chunk = layer_field(layer, FIRST_CHUNK);
     window = layer_chunks(layer) < 4 ? layer_chunks(layer) : 4;
     if (act_limit <= first_chunk + window)
       fail($sformatf("layer %0d: no chunk is offered beyond the window", layer));
@@ -2006,12 +2206,12 @@ module swd_tb;
     logic [31:0] status;
     reg_write_error(CHUNKS, 32'(layer_field(layer, 0) + 1), 0, why);
     reg_write_error(PASSES, 32'(layer_field(layer, 1) + 1), 0, why);
-    reg_write_error(LANE_MASK, 32'(~layer_field(layer, 2) & 8'hFF), 0, why);
-    reg_write_error(NZ_COUNT + 12'd12, 32'(layer_field(layer, 6) + 1), 0, why);
+    reg_write_error(LANE_MASK, 32'(~layer_field(layer, MASK_FIELD) & 8'(BUILT_MASK)), 0, why);
+    reg_write_error(NZ_COUNT + 12'd12, 32'(layer_field(layer, NZ_FIELD + 3) + 1), 0, why);
     reg_check(CHUNKS, 32'(layer_field(layer, 0)), {"kept after ERROR, ", why});
     reg_check(PASSES, 32'(layer_field(layer, 1)), {"kept after ERROR, ", why});
-    reg_check(LANE_MASK, 32'(layer_field(layer, 2)), {"kept after ERROR, ", why});
-    reg_check(NZ_COUNT + 12'd12, 32'(layer_field(layer, 6)), {"kept after ERROR, ", why});
+    reg_check(LANE_MASK, 32'(layer_field(layer, MASK_FIELD)) & 32'(BUILT_MASK), {"kept after ERROR, ", why});
+    reg_check(NZ_COUNT + 12'd12, 32'(layer_field(layer, NZ_FIELD + 3)), {"kept after ERROR, ", why});
     reg_read(STATUS, status);
   endtask
 
@@ -2049,9 +2249,9 @@ module swd_tb;
     act_limit = layer_end_chunk(0);
     prepare_layer(0, 1'b1, 1'b1);
     start_layer(0);
-    wait_beats_left(layer_field(0, 15) * 3 / 4, 20000);
-    fill_send(layer_field(0, 12), layer_field(0, 13));
-    fill_repeat_first = layer_field(0, 12);
+    wait_beats_left(layer_field(0, LAYER_BEATS) * 3 / 4, 20000);
+    fill_send(layer_field(0, FIRST_FILL), layer_field(0, FILL_BEATS));
+    fill_repeat_first = layer_field(0, FIRST_FILL);
     @(posedge clk);
     ready_mode = READY_LOW;
     wait_clk(50);
@@ -2069,7 +2269,7 @@ module swd_tb;
     // Release with a chunk, a fill beat and an AHB access waiting
     core_reset_release(release_edge, 0.25);
     reg_read(STATUS, status);
-    check_first_transfers(release_edge, layer_field(1, 11), "core reset release");
+    check_first_transfers(release_edge, layer_field(1, FIRST_CHUNK), "core reset release");
     wait_status(CORE_RESET, 1'b0, 40, status);
     wait_status(BUSY, 1'b0, 200, status);
     if (status[DONE] || !status[CORE_RESET_SEEN])
@@ -2082,9 +2282,9 @@ module swd_tb;
     // Layer 1, reset again while both ports are ready
     prepare_layer(1, 1'b0, 1'b1);
     start_layer(1);
-    wait_beats_left(layer_field(1, 15) * 3 / 4, 20000);
-    fill_send(layer_field(1, 12), layer_field(1, 13));
-    fill_repeat_first = layer_field(1, 12);
+    wait_beats_left(layer_field(1, LAYER_BEATS) * 3 / 4, 20000);
+    fill_send(layer_field(1, FIRST_FILL), layer_field(1, FILL_BEATS));
+    fill_repeat_first = layer_field(1, FIRST_FILL);
     found = 1'b0;
     waited = 0;
     while (!found && waited < 4000) begin
@@ -2136,7 +2336,7 @@ module swd_tb;
     ready_mode = READY_LOW;
     core_reset_release(release_edge, 0.4);
     wait_clk(40);
-    if (remaining_beats == layer_field(2, 15) && pair_valid == '0)
+    if (remaining_beats == layer_field(2, LAYER_BEATS) && pair_valid == '0)
       fail("the START pending through the core reset was not taken after the release");
     settings_locked(2, "layer of the pending START running");
     ready_mode = READY_HIGH;
@@ -2155,7 +2355,7 @@ module swd_tb;
       if (fills[i][138:136] == 3'd1 && fills[i][135:128] >= 8'hE0)
         fail($sformatf("core reset case beat %0d writes NZ1 word %02h, which the stream uses", i, fills[i][135:128]));
     for (int layer = 0; layer < layer_total; layer++)
-      if (layer_field(layer, 6) > 16 * 96)
+      if (layer_field(layer, NZ_FIELD + 3) > 16 * 96)
         fail($sformatf("layer %0d reads lane 3's NZ1 words from 96, which the stream writes", layer));
     for (int i = 0; i < STREAM_BEATS; i++)
       fills[stream_first + i] = {1'b0, 3'd1, 8'(8'hE0 + i), {16{8'(i + 1)}}};
@@ -2168,8 +2368,8 @@ module swd_tb;
       restart_streams(2);
       wait_status(CORE_RESET, 1'b1, 40, status);
       core_reset_release(release_edge, rise_offsets[step]);
-      check_first_transfers(release_edge, layer_field(2, 11), $sformatf("core reset release at %0.2f of the period",
-                                                                         rise_offsets[step]));
+      check_first_transfers(release_edge, layer_field(2, FIRST_CHUNK),
+                            $sformatf("core reset release at %0.2f of the period", rise_offsets[step]));
       wait_status(CORE_RESET, 1'b0, 40, status);
       wait_status(BUSY, 1'b0, 200, status);
     end
@@ -2216,7 +2416,7 @@ module swd_tb;
         check_reset_values("after hresetn");
         wait_status(BUSY, 1'b0, 200, status);
         wait_clk(100);
-        if (remaining_beats != layer_field(layer, 15) || status[DONE])
+        if (remaining_beats != layer_field(layer, LAYER_BEATS) || status[DONE])
           fail("a START whose completing edge met hresetn was taken");
         start_layer(layer);
         finish_layer(layer, 0);
@@ -2304,7 +2504,7 @@ module swd_tb;
     // Layer 1's chunks offered while layer 0 runs, START some hundreds of cycles after its DONE
     act_limit = layer_end_chunk(1);
     finish_layer(0, 0);
-    fill_send(layer_field(1, 12), layer_field(1, 13));
+    fill_send(layer_field(1, FIRST_FILL), layer_field(1, FILL_BEATS));
     hold_window(1, swd_sram_log_pkg::cycle + 300);
     start_layer(1);
     finish_layer(1, 0);
@@ -2362,7 +2562,7 @@ module swd_tb;
     reg_write(PAIR_COUNT, 32'hFFFF_FFFF);
     reg_check(PAIR_COUNT, 32'h0, "read-only");
     reg_write(CONFIG, 32'h0);
-    reg_check(CONFIG, 32'h18, "read-only");
+    reg_check(CONFIG, CONFIG_VALUE, "read-only");
     reg_write(12'h01C, 32'hFFFF_FFFF);
     reg_check(12'h01C, 32'h0, "unmapped");
     reg_write(12'h040, 32'hFFFF_FFFF);
@@ -2381,19 +2581,28 @@ module swd_tb;
     reg_check(PASSES, 32'hFFFF, "kept after ERROR");
     reg_write(PASSES, 32'd1);
     reg_write(LANE_MASK, 32'hA5A5_A5A5);
-    reg_check(LANE_MASK, 32'hA5, "bits 7:0");
+    reg_check(LANE_MASK, 32'hA5 & 32'(BUILT_MASK), "bits of the built lanes");
     hsize = 3'b000;
     reg_write(LANE_MASK, 32'h5A5A_5A5A);
     hsize = 3'b010;
-    reg_check(LANE_MASK, 32'h5A, "hsize is not decoded");
+    reg_check(LANE_MASK, 32'h5A & 32'(BUILT_MASK), "hsize is not decoded");
+    for (int lane = 0; lane < MAP_LANES; lane++) begin
+      reg_write(LANE_MASK, 32'h1 << lane);
+      reg_check(LANE_MASK, lane < LANES ? 32'h1 << lane : 32'h0, "one mask bit");
+    end
     reg_write(NZ_COUNT, 32'd2048);
     reg_check(NZ_COUNT, 32'd2048, "largest N");
     reg_write_error(NZ_COUNT, 32'd2049, 1, "N over 2048");
     reg_check(NZ_COUNT, 32'd2048, "kept after ERROR");
-    for (int lane = 0; lane < LANES; lane++)
+    for (int lane = LANES; lane < MAP_LANES; lane++) begin
+      reg_write_waits(NZ_COUNT + 12'(4*lane), 32'hFFF, 0);
+      reg_check(NZ_COUNT + 12'(4*lane), 32'h0, "unmapped count of a lane that is not built");
+    end
+    for (int lane = 0; lane < MAP_LANES; lane++)
       reg_write(NZ_COUNT + 12'(4*lane), 32'(257 * lane + 3));
-    for (int lane = 0; lane < LANES; lane++)
-      reg_check(NZ_COUNT + 12'(4*lane), 32'(257 * lane + 3), "each lane's own register");
+    for (int lane = 0; lane < MAP_LANES; lane++)
+      reg_check(NZ_COUNT + 12'(4*lane), lane < LANES ? 32'(257 * lane + 3) : 32'h0,
+                lane < LANES ? "each lane's own register" : "count of a lane that is not built");
     reg_write_waits(CTRL, 32'h2, 0);
     reg_check(CTRL, 32'h2, "IRQ_EN, START reads 0");
     reg_write_waits(CTRL, 32'h0, 0);
@@ -2445,6 +2654,8 @@ module swd_tb;
     reg_check(LANE_MASK, 32'd0, "kept after ERROR");
     reg_write_error(NZ_COUNT + 12'd12, 32'd5, 0, "write while BUSY");
     reg_check(NZ_COUNT + 12'd12, 32'd0, "kept after ERROR");
+    reg_write_waits(NZ_COUNT + 12'(4*MAP_LANES - 4), 32'd5, 0);
+    reg_check(NZ_COUNT + 12'(4*MAP_LANES - 4), 32'd0, "unmapped count written while BUSY");
     reg_write_error(CTRL, 32'h3, 1, "START while BUSY");
     reg_check(CTRL, 32'h0, "IRQ_EN of a refused START is dropped");
     reg_write_waits(CTRL, 32'h2, 1);
@@ -2539,8 +2750,8 @@ module swd_tb;
       power_up(test_name != "regs");
       wait_clk(10);
     end
-    // With this clear, the fill test's six reserved beats fall several to one status message, which is the case
-    // where a fill-error toggle flipped once per beat cancels out.
+    // With this clear, the fill test's eight beats to words of no built lane fall several to one status message,
+    // which is the case where a fill-error toggle flipped once per beat cancels out.
     if (test_name != "regs" && test_name != "powerup") begin
       wait_status(CORE_RESET, 1'b0, 40, status);
       clear_reset_seen();
