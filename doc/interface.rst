@@ -312,7 +312,8 @@ Where requests meet
    * - Two fill beats to one word
      - Written in order, the later one wins
    * - START while fill beats are still being written
-     - The core takes START only once every beat accepted before it has been written
+     - The core takes START only at an edge at which the fill unit holds no beat. A DMA that keeps the fill port busy
+       without a gap holds START off until it pauses
    * - START while BUSY
      - ERROR, no effect on the running layer
    * - START while the core is in reset (CORE_RESET = 1)

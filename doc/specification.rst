@@ -43,7 +43,11 @@ The first freeze (7d0c68c) was made at eight lanes and was followed by two such 
      - NZ3 was already dropped as a missing bank, but beats to BM1 words 128 to 255 were written into SRAM words that no
        lane reads. A load addressed for eight lanes would then pass without a sign
 
-The first two changes leave the behaviour at the ports as it was. The window's clock now also runs while a slot is free
+One change followed the freeze, with its reason in its commit (60ca982): a beat to a word of a lane that is not built
+no longer enters its bank's write queue, and the fill port's ready flag judges such a beat by the same table. The
+``fill`` bench run had found BM1 word 0x80 written although the beat was flagged.
+
+The first two changes of the freeze leave the behaviour at the ports as it was. The window's clock now also runs while a slot is free
 and no chunk is offered, which costs a little clock power.
 
 Names and sizes
