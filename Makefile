@@ -122,6 +122,9 @@ gds: final
 # and GDS are the ones signed off and handed over. The round fails when detailed routing stops on
 # a pin without access (DRT-1231) or leaves violations.
 ECO_RESULTS := $(WORK)/results/asap7/swd/eco
+# SIGNOFF_VARIANT names the database that is signed off and handed over: "eco" after the ECO
+# round, or "base" when the main flow leaves nothing for it.
+SIGNOFF_VARIANT ?= eco
 ECO_REPORTS := $(WORK)/reports/asap7/swd/eco
 ECO_ORFS := $(ORFS) FLOW_VARIANT=eco
 ACTIVITY_FILE := $(BUILD)/power/workload_activity.txt
@@ -150,7 +153,7 @@ $(RESULTS)/6_final.odb:
 # The final report's routing view, made small enough to keep in the repository.
 picture: runs/layout_routed.png
 
-runs/layout_routed.png: $(ECO_REPORTS)/final_routing.webp.png
+runs/layout_routed.png: $(WORK)/reports/asap7/swd/$(SIGNOFF_VARIANT)/final_routing.webp.png
 	convert $< -resize 480x -colors 32 $@
 
 # WORKLOAD ACTIVITY
@@ -174,8 +177,8 @@ $(ACTIVITY)/workload_activity.txt: design.json $(TRACE_FILES) scripts/vcd_activi
 
 # HAND-OFF VIEWS
 # The views are taken from the signed-off database, which these two settings name.
-FINAL_RESULTS ?= $(ECO_RESULTS)
-FINAL_ORFS ?= $(ECO_ORFS)
+FINAL_RESULTS ?= $(WORK)/results/asap7/swd/$(SIGNOFF_VARIANT)
+FINAL_ORFS ?= $(ORFS) FLOW_VARIANT=$(SIGNOFF_VARIANT)
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
@@ -242,8 +245,9 @@ test-liberty-budgets:
 OWN_CHECKS ?= check-floorplan test-sram-list test-check-floorplan
 SIGNOFF_LOG := $(BUILD)/signoff.log
 
-signoff: setup synth floorplan place cts route final eco
-	signoff run -j $(THREADS) --record signoff/swd.toml > $(SIGNOFF_LOG) 2>&1; status=$$?; tail -n 40 $(SIGNOFF_LOG); \
+signoff: setup synth floorplan place cts route final $(filter eco,$(SIGNOFF_VARIANT)) $(FINAL_RESULTS)/6_final.gds
+	signoff run -j $(THREADS) --record -D variant=$(SIGNOFF_VARIANT) signoff/swd.toml > $(SIGNOFF_LOG) 2>&1; \
+	  status=$$?; tail -n 40 $(SIGNOFF_LOG); \
 	  $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 own-checks: $(OWN_CHECKS)
@@ -290,7 +294,7 @@ clean:
 # These cover what the sign-off command does not measure. The netlist checks read the ECO's
 # final database once it exists, else the flow's final one, else the placed one.
 CHECKS_DIR := $(BUILD)/checks
-CHECK_DB = $(firstword $(wildcard $(ECO_RESULTS)/6_final.odb $(RESULTS)/6_final.odb) $(RESULTS)/3_place.odb)
+CHECK_DB = $(firstword $(wildcard $(FINAL_RESULTS)/6_final.odb $(RESULTS)/6_final.odb) $(RESULTS)/3_place.odb)
 CHAIN_REPORT := $(REPORTS)/3_1_scan_chains.txt
 CHECK_OPENROAD := openroad -exit -no_init -threads 4
 

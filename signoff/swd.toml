@@ -1,10 +1,14 @@
 include = "signoff/swd.limits.toml"
 design = "design.json"
 
+# The routed database that is signed off: the ECO round's ("eco") or the main flow's ("base").
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/asap7/swd/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/swd/eco/6_final.odb"
-gds = "build/flow/results/asap7/swd/eco/6_final.gds"
+odb = "build/flow/results/asap7/swd/$variant/6_final.odb"
+gds = "build/flow/results/asap7/swd/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
