@@ -1,6 +1,26 @@
 Clock tree and repair after the tree
 ====================================
 
+Six lanes (runs six-1 and six-2)
+--------------------------------
+
+The tree is built the same way at six lanes. Run clean-1 at eight lanes spread ``clk`` over 106 ps at SS (318 to 424
+ps), with the gated branches early and the 3,774 ungated registers late. At six lanes the estimated spread after the
+tree is about the same (104.7 ps in six-1, 373.7 to 478.4 ps), but its cause has moved. The ungated registers' mean
+(432.3 ps) now lies among the gated branches' means (391.4 to 458.2 ps). The spread comes from inside two branches:
+lane 5's 1,278 registers spread over 70.8 ps, and the ``nz2`` bank's registers and SRAMs, at the far end of their
+branch, are the latest of all (454.6 to 478.4 ps). ``clock_tree_synthesis -balance_levels`` was tried and is obsolete
+in this OpenROAD (CTS-0132).
+
+The spread costs slack in two places. The clock gates sit about 180 ps ahead of their registers, so a path into a gate
+enable has that much less time: the worst real path into a gate enable (``u_ctrl.mask`` to a lane's gate) kept +10.5 ps
+after repair in six-1, and the window's gate no longer takes ``act_valid`` for that reason (RTL freeze). The late SRAMs
+cost hold buffers on their inputs (364 in six-1 at a 15 ps margin). Neither left a setup or hold miss after repair, so
+the tree was not changed further.
+
+Eight lanes (run cts-2)
+-----------------------
+
 ``make cts`` builds the tree on ``3_place.odb`` and repairs timing in our own hook. The stock
 repair after the tree is skipped (``SKIP_CTS_REPAIR_TIMING = 1``), because the port budgets count
 from the registers' mean clock arrival, which exists only once the tree is built.
