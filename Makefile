@@ -194,6 +194,7 @@ TYP_LIBS := TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SWD_SRAM_LIBS)'
 
 handoff: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS)
+	$(MAKE) --no-print-directory check-liberty-budgets
 
 $(HANDOFF)/swd_top.gds: $(FINAL_RESULTS)/6_final.gds
 	@mkdir -p $(HANDOFF)
@@ -322,7 +323,8 @@ test-slvt-check:
 	tests/slvt_share_bad.sh
 
 # With -k, every check gives its verdict even after one has failed.
-own-checks: scan-check four-state-check slvt-check test-scan-check test-four-state-check test-slvt-check
+own-checks: scan-check four-state-check slvt-check test-scan-check test-four-state-check test-slvt-check \
+  test-liberty-budgets
 
 # TEST COMMAND
 # CI runs the function checks beside the flow to global placement; see scripts/ci.sh.

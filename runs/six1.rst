@@ -1,9 +1,13 @@
-Run six-1: the six-lane design from synthesis to the clock tree
-================================================================
+Six-lane runs six-1 and six-2
+=============================
 
 Run six-1 is the flow on the frozen six-lane RTL (commit 3148417) with the flow changes of commit beb5f24, started from
-an empty build folder with ``THREADS=8`` up to the clock tree and ``THREADS=10`` from global route on. Figures from
-placement on rest on the SRAM's typical-only timing model with its 10% derate, so they are estimates.
+an empty build folder with ``THREADS=8`` up to the clock tree and ``THREADS=10`` from global route on. It routed with no
+violations, but the ``fill`` bench run then found that beats to BM1 words of lanes that are not built were still
+written (post-freeze fix 60ca982), so its netlist no longer matches the RTL and it was not signed off. Run six-2 is the
+same flow on the fixed RTL, with one flow change from the slew analysis below (a fanout limit of 32 in the flow's
+constraints). Figures from placement on rest on the SRAM's typical-only timing model with its 10% derate, so they are
+estimates. The sections below are six-1's unless they say otherwise; six-2 follows at the end.
 
 Synthesis
 ---------
@@ -163,3 +167,52 @@ register's scan enable, worst -9.5 ps. These exist only in the flow's constraint
 ``clk`` input delay so that shift paths get hold repair. Sign-off holds ``scan_en`` at 0 in ``func`` and times it at
 10 ns in ``shift``. The worst real path is the core reset's retiming flop into the lanes' ``next_pick`` registers
 (-0.1 ps). Hold is +15.0 ps at FF.
+
+Detailed route (six-1)
+----------------------
+
+::
+
+   [INFO DRT-0199]   Number of violations = 24693.     (0th iteration, 27 min)
+   [INFO DRT-0199]   Number of violations = 3448.      (1st, 34 min)
+   [INFO DRT-0199]   Number of violations = 2703.      (2nd, 22 min)
+   [INFO DRT-0199]   Number of violations = 110.       (3rd, 11 min)
+   [INFO DRT-0199]   Number of violations = 10.
+   [INFO DRT-0199]   Number of violations = 0.
+
+Detailed routing took 1 h 43 min on 10 threads, with placement of six-2 running beside it, and ended with no
+violations. Clean-1 at eight lanes took 3 h 16 min on 8 threads from 37,715 violations after the first pass.
+
+Slew after routing
+------------------
+
+In run clean-1 every pin over the 0.32 ns slew limit after routing sat on a net driven by a repair buffer that the
+placement's ``repair_design`` had given a large fanout: ``net13352`` (``BUFx16f``, 84 loads, worst pin
+``_155484_/B`` at 0.353 ns at FF) and ``net13933`` (``BUFx6f``, 53 loads, the scan enable of lane 2's registers). Such
+a net reaches loads spread over much of the block, and its routed wire detours more than global route's estimate, so a
+20% slew margin was not enough. Six-2 therefore repairs to a fanout of 32 (``set_max_fanout`` in ``flow/swd.sdc``, not in
+the sign-off constraints) and keeps the 30% slew margin. The fanout limit cost 1,145 more cells at placement (77,933
+against 76,788 in six-1).
+
+Run six-2 to global route
+-------------------------
+
+==========================  ================  ================
+figure                      six-1             six-2
+==========================  ================  ================
+cells after placement       76,788            77,933
+setup WNS after placement   +58.9 ps          +50.3 ps
+hold buffers after the tree 2,987             2,377
+  ending on a scan input    437               182
+clock spread, SS            104.7 ps          79.5 ps
+cells after global route    78,244            78,583
+setup WNS at global route   -9.5 ps (flow)    +1.2 ps
+worst real path at GR       -0.1 ps           +7.3 ps
+hold WNS at global route    +15.0 ps          +14.0 ps
+global route wire length    664,128 um        659,978 um
+overflow                    0                 0
+==========================  ================  ================
+
+The worst path of six-2 that sign-off times is ``fill_valid`` into the fill unit's ready flag (+7.3 ps at global
+route), and every path ahead of it is a flow-only ``scan_en`` path. The clock spread fell to 79.5 ps (344.1 to 423.6 ps
+at SS).
