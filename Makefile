@@ -118,13 +118,13 @@ gds: final
 
 # ECO
 # One round on the routed database repairs slew, load, setup and hold on its extracted wires and
-# routes the changed nets again. It is for the last few misses of the main flow. Its final report
-# and GDS are the ones signed off and handed over. The round fails when detailed routing stops on
-# a pin without access (DRT-1231) or leaves violations.
+# routes the changed nets again. It is for the last few misses of the main flow, and its database
+# is signed off and handed over when SIGNOFF_VARIANT is eco. The round fails when detailed routing
+# stops on a pin without access (DRT-1231) or leaves violations.
 ECO_RESULTS := $(WORK)/results/asap7/swd/eco
 # SIGNOFF_VARIANT names the database that is signed off and handed over: "eco" after the ECO
 # round, or "base" when the main flow leaves nothing for it.
-SIGNOFF_VARIANT ?= eco
+SIGNOFF_VARIANT ?= base
 ECO_REPORTS := $(WORK)/reports/asap7/swd/eco
 ECO_ORFS := $(ORFS) FLOW_VARIANT=eco
 ACTIVITY_FILE := $(BUILD)/power/workload_activity.txt

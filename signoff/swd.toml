@@ -3,7 +3,7 @@ design = "design.json"
 
 # The routed database that is signed off: the ECO round's ("eco") or the main flow's ("base").
 [vars]
-variant = "eco"
+variant = "base"
 
 [files]
 synth = "build/flow/results/asap7/swd/base/1_2_yosys.v"
