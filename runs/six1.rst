@@ -194,6 +194,28 @@ a net reaches loads spread over much of the block, and its routed wire detours m
 the sign-off constraints) and keeps the 30% slew margin. The fanout limit cost 1,145 more cells at placement (77,933
 against 76,788 in six-1).
 
+Sign-off timing of six-1
+------------------------
+
+Six-1's final report and a sign-off run of the timing group on the same database (``signoff run -D variant=base
+--only timing``) give the flow-to-sign-off gap that the hold margin has to cover:
+
+=====================================  ==================  ==================  ==================
+figure                                 global route        flow final report   sign-off
+=====================================  ==================  ==================  ==================
+setup WNS, ``func`` SS                 -0.1 ps (real)      +21.3 ps            +25.1 ps
+hold WNS, FF                           +15.0 ps            +5.9 ps             +5.93 ps
+slew over 0.32 ns, every corner        -                   -                   0 pins (worst 0.271 ns)
+=====================================  ==================  ==================  ==================
+
+Since the final report reads each corner's parasitics, the flow and sign-off now agree on hold to 0.1 ps; in clean-1
+they were 2.8 ps apart. What the margin must cover is the drift from global to detailed route, 9.1 ps here, so the
+15 ps margin leaves 5.9 ps. The worst hold path is a scan hop (``g_lane[3]`` to ``g_nz[0]`` data, an ``SI`` pin), and
+the worst setup path is ``fill_addr[10]`` into the fill unit's ready flag. No pin misses the slew limit: the worst is
+a bank clock gate's scan enable at 0.271 ns. Clean-1's misses sat on the fill enable, which the RTL freeze removed, and
+on a scan enable branch. Clocks, SDC, exceptions and the constrained check passed too. Six-1 is not signed off only
+because its netlist predates the fill fix.
+
 Run six-2 to global route
 -------------------------
 
