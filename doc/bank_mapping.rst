@@ -101,7 +101,7 @@ Placement
 
 Each pair is placed as a facing pair, the low macro mirrored so that both pin edges face one channel of 6.014 um. NZ0 to
 NZ2 take the upper row of the SRAM block, each below its two lanes, and BM0 and BM1 the west end of the lower row. The
-place under NZ2 is left to cells. The floorplan of run six-1 placed them at these lower left corners (um from the die's
+place under NZ2 is left to cells. The floorplan of run six-2 placed them at these lower left corners (um from the die's
 southwest corner):
 
 .. list-table::

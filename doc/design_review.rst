@@ -184,13 +184,13 @@ recomputed at six lanes, and no serious fault was found. The six moderate cases 
      - moderate
      - The die is 1.3 times as tall as it is wide, and the core sits 1.08 um inside it. The die comes to 29,100 to
        29,400 um2 as the sizes snap to sites and rows, and the sign-off goals hold it to at most 30,000 um2
-     - Outline derivation of run six-1 (``make outline``: 150.12 x 194.94 um, 52.0%) in the runs records, the floorplan
+     - Outline derivation of runs six-1 and six-2 (``make outline``: 150.12 x 194.94 um, 52.0%) in the runs records, the floorplan
        check on utilization and aspect, and the goal ``die_area_um2`` at sign-off
    * - Eight-lane figures left in the floorplan plan (12 SRAMs, 8,427 um2) would add 1,647 um2 of SRAM and halo that is
        not built if used for sizing
      - moderate
      - Floorplan and size restated at six lanes. The first estimate is kept only as the record
-     - Outline of run six-1, sized by the outline step from its own six-lane synthesis (ten SRAMs)
+     - Outline of runs six-1 and six-2, sized by the outline step from their own six-lane synthesis (ten SRAMs)
    * - With two pairs under three, the lower row of SRAMs leaves a gap of about 39 x 44 um. With the two pairs centred,
        the gap is boxed in by SRAMs and its cells reach only M5 and up
      - moderate
@@ -205,7 +205,7 @@ recomputed at six lanes, and no serious fault was found. The six moderate cases 
      - moderate
      - Fallback restated for five pairs in three rows. The 415 pair pins need about 40 um of east edge on M4, or 53 um
        on M6, within the 79 um between the SRAM block and the keep-out
-     - Floorplan run six-1, which records the arrangement it chose (three pairs across) and the pin ranges (pairs on
+     - Floorplan runs six-1 and six-2, which record the arrangement they chose (three pairs across) and the pin ranges (pairs on
        86.20 to 168.94 um of the east edge, 82.7 um)
    * - "A nonzero bank stays under half its cycles" is false: at C = 17 and N = 65 each lane reads five words a pass, so
        the bank serves 10 reads in 17 cycles (59%)

@@ -9,7 +9,7 @@ the Spurfowl-SWD interface document.
 Outline
 -------
 
-The outline of run six-1 is a die of 150.12 x 194.94 um (29,264 um2), 1.3 times as tall as it is wide, with the core
+The outline of run six-2 is a die of 150.12 x 194.94 um (29,264 um2), 1.3 times as tall as it is wide, with the core
 1.08 um inside it. Coordinates below are in um from the die's southwest corner. Signals use M1 to M7, and M8 and M9 carry
 only the block's supply mesh.
 
@@ -18,7 +18,7 @@ Ports by edge
 
 Pins sit at least two routing tracks apart, on M5 on the north edge and on M4 on the east and west edges (the flow's
 ``IO_PLACER_V`` and ``IO_PLACER_H``). Each group takes a range of its edge, and the placer orders the pins within it.
-The ranges are those of run six-1.
+The ranges are those of run six-2.
 
 .. list-table::
    :header-rows: 1
@@ -226,7 +226,7 @@ top level that feeds the block less densely than that array adds drop inside the
    :header-rows: 1
 
    * - Rail
-     - Block's drop, run six-1
+     - Block's drop, run six-2
      - Left for the SoC's grid
    * - VDD
      -
@@ -241,7 +241,7 @@ Keep-out
 --------
 
 The NPU's process monitor and thermal diode take 30 x 25 um at the block's northeast corner, from (120.12, 169.94) to
-(150.12, 194.94) in run six-1. The block leaves it free of cells, macros, placement rows and pins, and draws M1 to M3
+(150.12, 194.94) in run six-2. The block leaves it free of cells, macros, placement rows and pins, and draws M1 to M3
 obstructions over it, so the sensor ring may use M1 to M3 there. M4 to M7 over the keep-out remain the block's signal
 layers, and its supply straps on M5 to M9 cross it. The LEF abstract shows the opening: its obstructions below M4
 (M1 to M3 and the threshold implant layers) leave the keep-out out.
@@ -252,7 +252,7 @@ Scan and test mode
 Every flop is a muxed-D scan flop except the two of the core reset synchronizer, which have an asynchronous reset and
 are left out. After global placement, ``flow/scan_stitch.tcl`` stitches the flops by location into 16 balanced chains
 on ``clk`` (``scan_in[15:0]`` to ``scan_out[15:0]``) and one on ``hclk`` (``scan_in[16]`` to ``scan_out[16]``). No chain
-crosses a clock domain, and none ends on a synchronizer's first stage. In run six-1 the ``clk`` chains hold 788 or 789
+crosses a clock domain, and none ends on a synchronizer's first stage. In run six-2 the ``clk`` chains hold 788 or 789
 flops each and the ``hclk`` chain 308, so a full load takes 789 shift cycles. In the RTL the chains are not yet stitched
 and ``scan_out`` is tied low.
 

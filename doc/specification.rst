@@ -446,7 +446,7 @@ goals hold the die to at most 30,000 um2. In run six-1, 10,180 um2 of cells with
 If the measured outline cannot hold three facing pairs across with edge clearance, the SRAMs take three rows in the
 southwest corner (about 79 x 130 um): BM0 and BM1 at the bottom, NZ2 above them and NZ0 and NZ1 on top. The logic then
 takes the region above and east of them. The floorplan run records the arrangement it chose and the pin ranges. Run
-six-1 holds three pairs across in 125.4 um with clearance, of a 147.96 um core, and took the main arrangement.
+six-2 holds three pairs across in 125.4 um with clearance, of a 147.96 um core, and took the main arrangement.
 
 Cell flavours
 -------------
