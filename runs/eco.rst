@@ -1,6 +1,15 @@
 ECO rounds on the routed database
 =================================
 
+At six lanes ``make eco`` is one round (variant ``eco``), the first round below with its settings. The second round
+split the fill enable, which the RTL freeze removed, and it stopped on DRT-1231, so it and its neighbour rerouting are
+gone. Sign-off reads the main flow's database by default (``SIGNOFF_VARIANT=base``), because run six-1's sign-off
+timing passed setup, hold and slew with no ECO (``six1.rst``). The ECO round stays for the last few misses of a run,
+as ``make signoff SIGNOFF_VARIANT=eco``. It has not been run at six lanes.
+
+The rest of this note is the record of the two rounds on clean-1 at eight lanes.
+
+
 The sign-off run of clean-1 failed on three items that only the extracted wires show: setup at SS on the fill input
 register, hold at FF on one scan input, and slew on two wide nets. ``make eco`` repairs them on the routed database in
 two rounds, each a flow variant (``eco1``, ``eco2``) with its own final report. Both rounds here were run on the
