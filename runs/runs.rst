@@ -11,7 +11,8 @@ column says otherwise. Hold is at the fast corner. A dash means the stage did no
 
 Run six-1 is the six-lane design (``six1.rst``): the frozen RTL of commit 3148417 and the flow of commit beb5f24 from an
 empty build folder, ``THREADS=8`` to the clock tree and 10 from global route on. Its figures at global route count the
-``scan_en`` paths that exist only in the flow's constraints.
+``scan_en`` paths that exist only in the flow's constraints. Run six-2 is the same on commit 60ca982 (the post-freeze
+fill fix and a fanout limit in the flow's constraints), built stage by stage in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -197,3 +198,39 @@ empty build folder, ``THREADS=8`` to the clock tree and 10 from global route on.
      - 0
      - -
      - 10,772 (78,244 cells)
+   * - six-1 final (``six1.rst``)
+     - 3148417, beb5f24
+     - detailed route (0 violations, 1 h 43 min), final report; sign-off timing group only (netlist predates the fill fix)
+     - +25.1 (sign-off)
+     - 0
+     - +5.9 (sign-off)
+     - 0
+     - 0
+     - -
+   * - six-2 place (``six1.rst``)
+     - 60ca982
+     - detailed placement, fanout limit 32
+     - +50.3
+     - 0
+     - -5.6 (before repair)
+     - -
+     - -
+     - 10,296 (77,933 cells)
+   * - six-2 tree
+     - 60ca982
+     - clock tree, timing and hold repair (2,377 hold buffers, 182 on scan hops)
+     - +0.6
+     - 0
+     - +10.8
+     - -
+     - -
+     - 10,733 (78,437 cells)
+   * - six-2 global route
+     - 60ca982
+     - global route and repair; worst real path +7.3 ps
+     - +1.2
+     - 0
+     - +14.0
+     - 0
+     - -
+     - 10,747 (78,583 cells)
