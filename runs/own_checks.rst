@@ -1,6 +1,38 @@
 Scan shift, four-state and SLVT checks
 ======================================
 
+Run six-2 (``make -k own-checks`` on its ``6_final.odb`` and ``3_place.odb``, commit 60ca982's flow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Result
+   * - ``scan-check``
+     - 17 of 17 chains shift correctly, 12,929 scan flops at 10 ns (231 s)
+     - pass
+   * - ``four-state-check``
+     - 0 unknown of 568 samples over reset and 400 ``clk`` cycles
+     - pass
+   * - ``slvt-check``
+     - 9.1% SLVT (7,181 of 78,583 standard cells)
+     - pass
+   * - ``check-floorplan``
+     - outline 150.12 x 194.94 um (1.299), 52.5% of the free 19,595 um2, ten SRAMs in five facing banks, bitmap banks
+       west of ``nz2``, pins on their edges, mesh on M8 and M9
+     - pass
+   * - ``test-sram-list``
+     - ``fakeram_256x128`` fails to link
+     - pass
+   * - bad-input tests
+     - each check fails on its bad input (a bypassed chain, a register without reset, an SLVT-heavy netlist, M8 signals,
+       a moved SRAM, BM1 moved under ``nz2``, five bad Liberty views)
+     - pass
+
+The record below is of the eight-lane design.
+
+
 Three short scripts cover what the sign-off command does not measure: a shift through every
 scan chain of the netlist, a four-state simulation of the RTL through both resets, and the
 share of SLVT cells. We ran them on the placed database (``3_place.odb``), because no final
