@@ -1,6 +1,55 @@
 Sign-off runs
 =============
 
+Run six-2: SIGNOFF PASS
+-----------------------
+
+Run six-2 is the six-lane design at commit 60ca982, built from an empty build folder stage by stage (``make place`` and
+``make cts`` with ``THREADS=8``, ``make route`` with ``THREADS=10``, then the flow's own ``finish`` and ``gds`` steps with
+12), not by one ``make signoff`` from a clean clone. The sign-off command then ran as ``make signoff`` runs it, on the
+main flow's database with no ECO::
+
+   $ signoff run -j 12 --record -D variant=base signoff/swd.toml
+   SIGNOFF PASS swd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It took 24 minutes. A first run a few minutes earlier on the same database failed only because the pending list still
+held the rows of clean-1's setup and slew misses, under which nothing failed; the rows were removed and the run
+repeated.
+
+===================================  =========================  =========================
+figure                               clean-1 (8 lanes)          six-2
+===================================  =========================  =========================
+setup slack, ``func`` SS             -4.6 ps                    +29.3 ps (``fill_valid`` to
+                                                                the fill ready flag)
+setup slack, ``func`` TT, FF         -                          +149.9 ps, +214.0 ps
+hold slack, FF (both modes)          -3.2 ps                    +6.8 ps (bank write data to
+                                                                a BM1 SRAM input)
+hold slack, SS, TT                   -                          +27.9 ps, +21.5 ps
+slew over 0.32 ns                    54 pins at FF              0 (worst 0.274 ns at SS)
+clock skew, port skew (SS)           100 ps, 61.3 ps            71.6 ps, 35.8 ps
+clock latency (SS), clock slew (TT)  358 ps, 37.5 ps            337.7 ps, 34.4 ps
+static drop VDD, VSS (TT)            1.40%, 1.17%               1.42% (9.97 mV), 1.19%
+power (TT, workload)                 117.3 mW                   93.5 mW (58.3 mW in SRAMs)
+wire length, vias                    736 mm                     520 mm, 807,426
+routing, DRC, LVS                    pass                       pass (0 violations)
+gate-level bench                     fail (bench fault)         24 of 24 runs on both
+                                                                netlists
+placed cells, cell area              101,548, 13,949 um2        78,583, 10,747 um2
+die area                             36,637 um2                 29,264 um2 (limit 30,000)
+throughput against the model         0.99907                    0.99905
+mutants (all, control)               93%, 70%                   93% (28 of 30), 80% (16 of 20)
+===================================  =========================  =========================
+
+The flow's final report read setup +20.1 ps and hold +6.8 ps on the same database, so the flow and sign-off agree on
+hold. The SRAM paths rest on the typical-only SRAM model with its 10% derate, and the power and drop rest on it too, so
+these figures are estimates. Excerpts of the worst paths are in ``final_worst_paths.txt`` and of the clock report in
+``clock_tree_report.txt``.
+
+The project's own checks passed on the same database (``own_checks.rst``).
+
+The rest of this note is the record of clean-1 at eight lanes.
+
+
 Run clean-1 is ``make signoff`` (``THREADS=8``) from a clean clone of 5d6d7ea: the frozen RTL with the fill-error fix
 and the retimed core reset, and the flow changes for the failures of the first sign-off run (route-2, below). It
 rebuilt every result from synthesis to GDS and ran ``signoff run --record signoff/swd.toml`` with all checks, both
