@@ -234,3 +234,12 @@ fill fix and a fanout limit in the flow's constraints), built stage by stage in 
      - 0
      - -
      - 10,747 (78,583 cells)
+   * - six-2 final (``signoff.rst``)
+     - 60ca982
+     - detailed route (0 violations, 1 h 28 min), final report, GDS, SIGNOFF PASS
+     - +29.3 (sign-off)
+     - 0
+     - +6.8 (sign-off)
+     - 0
+     - 0
+     - 10,747 (78,583 cells)
