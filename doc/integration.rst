@@ -229,11 +229,11 @@ top level that feeds the block less densely than that array adds drop inside the
      - Block's drop, run six-2
      - Left for the SoC's grid
    * - VDD
-     -
-     -
+     - 1.42% (9.97 mV at TT)
+     - 1.58%
    * - VSS
-     -
-     -
+     - 1.19% (8.35 mV at TT)
+     - 1.81%
 
 These figures rest on the SRAM's typical-only model and the planned 4 mW a macro, so they are estimates.
 

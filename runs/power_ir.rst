@@ -1,6 +1,21 @@
 Power and static drop of the routed block
 =========================================
 
+At six lanes the grid and feed points are the same design on the smaller outline (``scripts/feed_points.py`` with the
+150.12 x 194.94 um die). Run six-2:
+
+===================================  ===============  ===============  ===============
+analysis                             power            VDD drop         VSS drop
+===================================  ===============  ===============  ===============
+flow's final report, SS (0.63 V)     49.3 mW          10.4 mV, 1.65%   12.2 mV, 1.94%
+sign-off, TT (0.70 V)                93.5 mW          9.97 mV, 1.42%   8.35 mV, 1.19%
+===================================  ===============  ===============  ===============
+
+Both give each SRAM its planned 4 mW, and the worst drop of each rail is at the ``nz0`` SRAM pair. The sign-off power
+counts 58.3 mW in the SRAMs' own Liberty power. Both rest on the SRAM's typical-only model, so they are estimates. The
+rest of this note is the record of the eight-lane design.
+
+
 Run clean-1 (5d6d7ea) has the denser grid that the trials below called for: M7 landing straps every 10.8 um, and the M8
 and M9 mesh at 2.0 um every 10.8 um on each rail. The feed points moved with it: each rail has one 16 um bump in 43.2 x
 43.2 um, centred over the other rail's strap, landing on its own rail's two straps beside it at three points each
