@@ -4,17 +4,30 @@ Hand-off views of run six-2
 ``make handoff THREADS=4`` built every view from six-2's signed-off database (``SIGNOFF_VARIANT=base``) into
 ``build/handoff`` in 11 minutes, each timing view in a session of its own with one corner loaded.
 
-========================================  ===============  ====================================================
-view                                      size (bytes)     note
-========================================  ===============  ====================================================
-``swd_top.gds``                           103,374,192      the database's GDS, which sign-off's DRC and LVS read
-``swd_top.lef``                           129,734          obstructions to M8, keep-out open below M4, supply
-                                                           pins on M9 (VDD and VSS straps)
-``swd_top.v``                             9,573,655        no taps, fillers or decaps
-``swd_top_{slow,typ,fast}.spef``          125,790,061      one extraction, since the kit has one RC set
-``swd_top_func.sdc``, ``_shift.sdc``      336,701, 1,307,633  flat, read on the routed block
-``swd_top_{slow,typ,fast}.lib``           697,398 to 695,577  one corner a session, no input drivers
-========================================  ===============  ====================================================
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Size (bytes)
+     - Note
+   * - ``swd_top.gds``
+     - 103,374,192
+     - the database's GDS, which sign-off's DRC and LVS read
+   * - ``swd_top.lef``
+     - 129,734
+     - obstructions to M8, keep-out open below M4, supply pins on M9 (VDD and VSS straps)
+   * - ``swd_top.v``
+     - 9,573,655
+     - no taps, fillers or decaps
+   * - ``swd_top_{slow,typ,fast}.spef``
+     - 125,790,061 each
+     - one extraction, since the kit has one RC set
+   * - ``swd_top_func.sdc``, ``swd_top_shift.sdc``
+     - 336,701 and 1,307,633
+     - flat, read on the routed block
+   * - ``swd_top_{slow,typ,fast}.lib``
+     - 695,577 to 697,398
+     - one corner a session, no input drivers
 
 The Liberty check (``scripts/check_liberty_budgets.py``) passed all three views. The smallest margins, with the budgets
 counted from the mean clock arrival (clk 315.9 ps at SS)::

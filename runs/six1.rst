@@ -81,14 +81,14 @@ The placed picture shows the logic over the SRAM block and the open place under 
 the east. The estimated congestion (RUDY, right) is highest in the channel of ``bm0``, whose pin escapes run north
 through the upper row, and in small spots in the logic. No region is saturated.
 
-===========================  ================
-figure                       after placement
-===========================  ================
-cells                        76,788
-cell area                    10,244.1 um2
-utilization of the free area 52.3%
-setup WNS, SS (ideal clock)  +58.9 ps
-===========================  ================
+=============================  ================
+figure                         after placement
+=============================  ================
+cells                          76,788
+cell area                      10,244.1 um2
+utilization of the free area   52.3%
+setup WNS, SS (ideal clock)    +58.9 ps
+=============================  ================
 
 The worst placed path, ``u_window.present`` to a lane's ``alloc`` register, has 58.9 ps, more than 5% of the period, so
 the placement asked for no further RTL change before the freeze.
@@ -219,21 +219,21 @@ because its netlist predates the fill fix.
 Run six-2 to global route
 -------------------------
 
-==========================  ================  ================
-figure                      six-1             six-2
-==========================  ================  ================
-cells after placement       76,788            77,933
-setup WNS after placement   +58.9 ps          +50.3 ps
-hold buffers after the tree 2,987             2,377
-  ending on a scan input    437               182
-clock spread, SS            104.7 ps          79.5 ps
-cells after global route    78,244            78,583
-setup WNS at global route   -9.5 ps (flow)    +1.2 ps
-worst real path at GR       -0.1 ps           +7.3 ps
-hold WNS at global route    +15.0 ps          +14.0 ps
-global route wire length    664,128 um        659,978 um
-overflow                    0                 0
-==========================  ================  ================
+=============================  ================  ================
+figure                         six-1             six-2
+=============================  ================  ================
+cells after placement          76,788            77,933
+setup WNS after placement      +58.9 ps          +50.3 ps
+hold buffers after the tree    2,987             2,377
+  ending on a scan input       437               182
+clock spread, SS               104.7 ps          79.5 ps
+cells after global route       78,244            78,583
+setup WNS at global route      -9.5 ps (flow)    +1.2 ps
+worst real path at GR          -0.1 ps           +7.3 ps
+hold WNS at global route       +15.0 ps          +14.0 ps
+global route wire length       664,128 um        659,978 um
+overflow                       0                 0
+=============================  ================  ================
 
 The worst path of six-2 that sign-off times is ``fill_valid`` into the fill unit's ready flag (+7.3 ps at global
 route), and every path ahead of it is a flow-only ``scan_en`` path. The clock spread fell to 79.5 ps (344.1 to 423.6 ps
