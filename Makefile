@@ -241,12 +241,14 @@ test-liberty-budgets:
 	tests/liberty_budgets_bad.sh
 
 # SIGN-OFF
-# Every result is rebuilt up to the GDS before the sign-off run, which reads them all. The
-# project's own scripts run after it, as the prerequisites of own-checks.
+# Every result is rebuilt up to the GDS and the hand-off views before the sign-off run, which reads
+# them all and compares the committed views with the rebuilt ones. The project's own scripts run
+# after it, as the prerequisites of own-checks.
 OWN_CHECKS ?= check-floorplan test-sram-list test-check-floorplan
 SIGNOFF_LOG := $(BUILD)/signoff.log
 
-signoff: setup synth floorplan place cts route final $(filter eco,$(SIGNOFF_VARIANT)) $(FINAL_RESULTS)/6_final.gds
+signoff: setup synth floorplan place cts route final $(filter eco,$(SIGNOFF_VARIANT)) $(FINAL_RESULTS)/6_final.gds \
+  $(HANDOFF_VIEWS)
 	signoff run -j $(THREADS) --record -D variant=$(SIGNOFF_VARIANT) signoff/swd.toml > $(SIGNOFF_LOG) 2>&1; \
 	  status=$$?; tail -n 40 $(SIGNOFF_LOG); \
 	  $(MAKE) --no-print-directory own-checks || status=1; exit $$status
@@ -324,7 +326,7 @@ test-slvt-check:
 
 # With -k, every check gives its verdict even after one has failed.
 own-checks: scan-check four-state-check slvt-check test-scan-check test-four-state-check test-slvt-check \
-  test-liberty-budgets
+  check-liberty-budgets test-liberty-budgets
 
 # TEST COMMAND
 # CI runs the function checks beside the flow to global placement; see scripts/ci.sh.
