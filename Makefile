@@ -240,6 +240,18 @@ check-liberty-budgets: $(HANDOFF)/swd_top_func.sdc \
 test-liberty-budgets:
 	tests/liberty_budgets_bad.sh
 
+# The abstract writer on the final database and on a copy with one M8 strap taken off.
+HANDOFF_LEF_BAD = $(CHECKS_DIR)/handoff_lef_bad
+
+.PHONY: test-handoff-lef
+test-handoff-lef: $(FINAL_RESULTS)/6_final.odb | $(BUILD)/setup/sram.mk
+	tests/handoff_lef_bad.sh prepare $(FINAL_RESULTS)/6_final.odb $(HANDOFF_LEF_BAD)
+	@for name in control no_strap; do \
+	  $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=7_9_handoff_lef_$$name \
+	    SWD_FINAL_RESULTS=$(HANDOFF_LEF_BAD)/$$name SWD_HANDOFF=$(HANDOFF_LEF_BAD)/$$name/out \
+	    > $(HANDOFF_LEF_BAD)/$$name.log 2>&1; echo $$? > $(HANDOFF_LEF_BAD)/$$name.status; done
+	tests/handoff_lef_bad.sh judge $(HANDOFF_LEF_BAD)
+
 # SIGN-OFF
 # Every result is rebuilt up to the GDS and the hand-off views before the sign-off run, which reads
 # them all and compares the committed views with the rebuilt ones. The project's own scripts run
@@ -326,7 +338,7 @@ test-slvt-check:
 
 # With -k, every check gives its verdict even after one has failed.
 own-checks: scan-check four-state-check slvt-check test-scan-check test-four-state-check test-slvt-check \
-  check-liberty-budgets test-liberty-budgets
+  check-liberty-budgets test-liberty-budgets test-handoff-lef
 
 # TEST COMMAND
 # CI runs the function checks beside the flow to global placement; see scripts/ci.sh.

@@ -11,7 +11,7 @@ Outline
 
 The outline of run six-2 is a die of 150.12 x 194.94 um (29,264 um2), 1.3 times as tall as it is wide, with the core
 1.08 um inside it. Coordinates below are in um from the die's southwest corner. Signals use M1 to M7, and M8 and M9 carry
-only the block's supply mesh.
+only the block's supply mesh, whose M8 straps leave the tracks between them free.
 
 Ports by edge
 -------------
@@ -213,8 +213,10 @@ Power
 
 VDD and VSS are pins on M9: vertical straps 2.0 um wide over the full height of the core, each rail repeating every
 10.8 um and the two rails 5.4 um apart. Below them the block has M8 straps, M7 landing straps, M5 and M6 straps over the
-cells and SRAMs and the M1 and M2 cell rails. The top level connects its grid to the M9 straps, and routes no signal
-over the block on M8 or M9.
+cells and SRAMs and the M1 and M2 cell rails. The M8 straps are horizontal, 2.0 um wide, each rail repeating every
+10.8 um, 18 of each, from x = 7.48 to 149.88; the 3.4 um between neighbouring straps are free. The top level connects its
+grid to the M9 straps, may route signals over the block on M8 between the straps (the LEF abstract obstructs only the
+straps there), and routes none over it on M9.
 
 The static drop limit is 3% of the supply on each rail, from the supply bumps to every cell and SRAM pin, and the
 block's drop adds to that of the grid above it. The block is analysed fed only at a bump array over its M9 straps (one
@@ -285,10 +287,12 @@ Hand-off views
      - Streamed by the flow from the final database
      - DRC and LVS at sign-off, on the same GDS
    * - LEF abstract
-     - ``write_abstract_lef`` with every occupied layer obstructed over the whole block up to M8, the keep-out cut out
-       of the layers below M4, and M9 left to the VDD and VSS pins, which are the M9 straps. M8 stays obstructed,
-       since the block's own mesh runs there
-     - The hand-off step stops if an M9 shape of a supply net is not one of its pins, or if no supply pin is found
+     - ``write_abstract_lef`` with every occupied layer up to M7 obstructed over the whole block and the keep-out cut
+       out of the layers below M4; on M8 only the 36 supply mesh straps are obstructions, and M9 is left to the VDD
+       and VSS pins, which are the M9 straps
+     - The hand-off step stops if an M9 shape of a supply net is not one of its pins, if no supply pin is found, if a
+       signal wire or a special wire of a signal net lies on M8, or if a via reaches M8 off the mesh straps. The last
+       is seen to fail on a copy of the final database with one M8 strap removed (``make test-handoff-lef``)
    * - Netlist
      - ``write_verilog`` without physical-only cells (fillers and taps)
      - Equivalence and gate-level bench runs at sign-off, on the final netlist

@@ -33,10 +33,77 @@ if {$pin_shapes == 0} {
   error "handoff: no supply pin on M9"
 }
 
+# MESH ON M8
+# Signals stop at M7, so M8 holds only the supply mesh: its straps are the only M8 obstructions,
+# and the tracks between them are left to the integrator. Every via that lands on M8 must lie on
+# a strap, or the abstract is refused.
+set mesh_rects {}
+set mesh_vias {}
+foreach net [$block getNets] {
+  set on_mesh [expr {[$net getSigType] in {POWER GROUND}}]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        if {"M8" in $layers} {
+          lappend mesh_vias [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      } elseif {[[$box getTechLayer] getName] eq "M8"} {
+        if {!$on_mesh} {
+          error "handoff: [$net getName] has a special wire on M8"
+        }
+        lappend mesh_rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+# The routed signal nets are read from a DEF copy, since odb gives their wires only as a stream.
+set def_copy $handoff/swd_top.check.def
+write_def $def_copy
+set source [open $def_copy]
+set in_nets 0
+set signal_m8 0
+while {[gets $source line] >= 0} {
+  if {[regexp {^NETS\s} $line]} {
+    set in_nets 1
+  } elseif {[regexp {^END NETS} $line]} {
+    set in_nets 0
+  } elseif {$in_nets && [regexp {(ROUTED|NEW)\s+M8\s} $line]} {
+    incr signal_m8
+  }
+}
+close $source
+file delete $def_copy
+if {$signal_m8 > 0} {
+  error "handoff: $signal_m8 signal wires on M8"
+}
+if {[llength $mesh_rects] == 0} {
+  error "handoff: no supply strap on M8"
+}
+foreach via $mesh_vias {
+  lassign $via vx0 vy0 vx1 vy1
+  set inside 0
+  foreach rect $mesh_rects {
+    lassign $rect x0 y0 x1 y1
+    if {$vx0 >= $x0 && $vy0 >= $y0 && $vx1 <= $x1 && $vy1 <= $y1} {
+      set inside 1
+      break
+    }
+  }
+  if {!$inside} {
+    error "handoff: a via at ($vx0 $vy0) reaches M8 off the mesh straps"
+  }
+}
+puts "handoff: M8 obstructed by [llength $mesh_rects] mesh straps, [llength $mesh_vias] vias on them"
+
 # ABSTRACT
-# Every occupied layer is obstructed over the whole block. M8 stays obstructed, since the block's
-# own mesh runs there, and M9 is left to the supply pins. The sensor keep-out at the northeast
-# corner is cut out of every layer below M4, so that the monitor and diode can be placed there.
+# Every occupied layer up to M7 is obstructed over the whole block, M8 only where the mesh runs,
+# and M9 is left to the supply pins. The sensor keep-out at the northeast corner is cut out of
+# every layer below M4, so that the monitor and diode can be placed there.
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $dbu}]
@@ -44,7 +111,7 @@ set die_height [expr {double([$die yMax]) / $dbu}]
 lassign $::env(SWD_KEEPOUT) keepout_width keepout_height
 set keepout_x [expr {$die_width - $keepout_width}]
 set keepout_y [expr {$die_height - $keepout_height}]
-set open_layers {M4 M5 M6 M7 M8}
+set open_layers {M4 M5 M6 M7}
 set full_lef $handoff/swd_top.full.lef
 write_abstract_lef -bloat_occupied_layers $full_lef
 set source [open $full_lef]
@@ -55,6 +122,7 @@ set in_obstruction 0
 set layer ""
 set dropped 0
 set cut 0
+set mesh_obstructions 0
 foreach line $lines {
   if {[regexp {^\s*OBS\s*$} $line]} {
     set in_obstruction 1
@@ -66,6 +134,15 @@ foreach line $lines {
       continue
     }
   } elseif {$in_obstruction && $layer eq "M9"} {
+    continue
+  } elseif {$in_obstruction && $layer eq "M8" && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
+    if {$x1 < $die_width || $y1 < $die_height} {
+      error "handoff: obstruction on M8 does not cover the block: $line"
+    }
+    incr mesh_obstructions
+    foreach rect $mesh_rects {
+      lappend kept [format "%sRECT  %g %g %g %g ;" $indent {*}[lmap value $rect {expr {double($value) / $dbu}}]]
+    }
     continue
   } elseif {$in_obstruction && $layer ni $open_layers && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
     if {$x1 < $die_width || $y1 < $die_height} {
@@ -85,6 +162,9 @@ close $output
 file delete $full_lef
 if {$dropped != 1} {
   error "handoff: expected one M9 obstruction in the abstract, found $dropped"
+}
+if {$mesh_obstructions != 1} {
+  error "handoff: expected one M8 obstruction in the abstract, found $mesh_obstructions"
 }
 if {$cut < 3} {
   error "handoff: the keep-out was cut from $cut obstructions, fewer than M1 to M3"
