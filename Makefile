@@ -240,6 +240,16 @@ check-liberty-budgets: $(HANDOFF)/swd_top_func.sdc \
 test-liberty-budgets:
 	tests/liberty_budgets_bad.sh
 
+# COMMITTED VIEWS
+# The LEF and Liberty views are committed in views/ as copies of a hand-off build, and sign-off
+# compares them with each new build ([[rebuilt]] in signoff/swd.toml). This target renews them.
+COMMITTED_VIEWS := swd_top.lef $(foreach corner,$(HANDOFF_CORNERS),swd_top_$(corner).lib)
+
+.PHONY: views
+views: $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS))
+	@mkdir -p views
+	cp $^ views/
+
 # The abstract writer on the final database and on a copy with one M8 strap taken off.
 HANDOFF_LEF_BAD = $(CHECKS_DIR)/handoff_lef_bad
 
