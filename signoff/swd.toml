@@ -100,6 +100,17 @@ from = ["u_cdc.message_q"]
 reason = "status message held while its request is high, captured under the synchronized request"
 
 
+# COMMITTED VIEWS
+# The hand-off's LEF abstract and Liberty models are committed in views/ (make views), and each
+# build must reproduce them.
+[[rebuilt]]
+committed = "views/swd_top.lef"
+built = "build/handoff/swd_top.lef"
+
+[[rebuilt]]
+committed = "views/swd_top_*.lib"
+built = "build/handoff/swd_top_*.lib"
+
 # SUPPLY FEED POINTS
 # Written by scripts/feed_points.py from the bump array that it describes. Each rail has one
 # bump in 43.2 x 43.2 um, each landing on two M9 straps of its rail. The default, every M9
