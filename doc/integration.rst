@@ -4,7 +4,8 @@ Spurfowl-SWD integration notes
 Spurfowl-SWD is the sparse weight decoder in front of one NPU core's MAC array, hardened flat as ``swd_top`` on ASAP7 at
 1.06 GHz. It has six lanes and sends up to 24 weight-activation pairs a cycle. Its ten SRAMs sit along the south edge,
 and the process monitor's keep-out takes its northeast corner. The behaviour at the ports and the register map are in
-the Spurfowl-SWD interface document.
+the Spurfowl-SWD interface document. The figures below name run six-2; release 1.0 is run six-3's database, which a
+clean-clone ``make signoff`` rebuilt equal to six-2's byte for byte, so they hold for it too.
 
 Outline
 -------
@@ -312,6 +313,9 @@ Hand-off views
      - ``make check-liberty-budgets`` (``scripts/check_liberty_budgets.py``) compares each port's setup and
        clock-to-output arcs, with that arrival, against the port budgets of the sign-off limits. It is seen to fail on
        bad models (``make test-liberty-budgets``)
+
+The LEF abstract and the three Liberty models are also committed in ``views/`` as generated files, each naming the
+script that wrote it; sign-off's rebuilt check compares them with the views of every new build.
 
 The Liberty's arcs count from the clock pins, so a top level that times the block with the models needs no other view of
 its clock tree. The TT model reads the kit's typical cells with the SRAM's one view.

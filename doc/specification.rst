@@ -10,7 +10,7 @@ ten 256x64 SRAMs that the NPU DMA fills. The block is closed flat on ASAP7 at 1.
 The ports, the register map and the reset behaviour seen from outside are in the Spurfowl-SWD interface document. This
 document gives the design behind them. The background is the binarized neural network accelerator of "Experiences
 Using the RISC-V Ecosystem to Design an Accelerator-Centric SoC" (MICRO-50, 2017), section "Step 2: Application to
-Accelerator". Like it, we are set up per layer by register writes and then stream weights from our own memories.
+Accelerator". Like it, the block is set up per layer by register writes and then streams weights from its own memories.
 
 RTL freeze
 ----------

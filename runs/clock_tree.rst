@@ -21,7 +21,7 @@ the tree was not changed further.
 Eight lanes (run cts-2)
 -----------------------
 
-``make cts`` builds the tree on ``3_place.odb`` and repairs timing in our own hook. The stock
+``make cts`` builds the tree on ``3_place.odb`` and repairs timing in the project's own hook. The stock
 repair after the tree is skipped (``SKIP_CTS_REPAIR_TIMING = 1``), because the port budgets count
 from the registers' mean clock arrival, which exists only once the tree is built.
 

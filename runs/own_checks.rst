@@ -1,6 +1,13 @@
 Scan shift, four-state and SLVT checks
 ======================================
 
+Run six-3 (``make signoff THREADS=8`` from a clean clone of b277a90, and ``make own-checks THREADS=4`` again after the
+clone was moved on to b87af36) gave the same figures as run six-2 below, on the same databases: scan shift 17 of 17
+chains (225 s and 240 s), 0 unknown of 568 four-state samples, 9.1% SLVT, every floorplan target, and each bad-input
+test failing as it must. b87af36 adds two checks, which passed: the Liberty budget check on the three views, and the
+LEF abstract writer refusing a copy of the final database with one M8 strap removed while writing the control
+(``handoff.rst``). ``make own-checks`` took 11 min 34 s.
+
 Run six-2 (``make -k own-checks`` on its ``6_final.odb`` and ``3_place.odb``, commit 60ca982's flow):
 
 .. list-table::
@@ -35,8 +42,8 @@ The record below is of the eight-lane design.
 
 Three short scripts cover what the sign-off command does not measure: a shift through every
 scan chain of the netlist, a four-state simulation of the RTL through both resets, and the
-share of SLVT cells. We ran them on the placed database (``3_place.odb``), because no final
-database exists yet. The netlist checks switch to ``6_final.odb`` by themselves once it is
+share of SLVT cells. They ran on the placed database (``3_place.odb``), because no final
+database existed then. The netlist checks switch to ``6_final.odb`` by themselves once it is
 written.
 
 .. list-table::
@@ -91,7 +98,7 @@ renamed for LVT and SLVT, and gives every flop and latch output 20 ps. Without t
 flop behind a clock gate, or later behind the clock tree, can take its neighbour's new value in
 a zero-delay simulation.
 
-We also ran the script by hand on the database after the clock tree (``4_cts.odb``), whose
+The script also ran by hand on the database after the clock tree (``4_cts.odb``), whose
 clock tree and repair buffers are in place. Every chain passed there as well
 (17 of 17, 310 s), and its SLVT share was 7.8% (7,827 of 100,482 cells).
 

@@ -69,7 +69,7 @@ Feed points
 -----------
 
 Fed over every M9 strap along its whole length, which is the default of both tools, the grid
-shows only what lies below M9. We feed it instead from a bump array above the M9 mesh: rows 21.6
+shows only what lies below M9. The analysis feeds it instead from a bump array above the M9 mesh: rows 21.6
 um apart taking the rails in turn, each bump on every other M9 strap of its rail and shifted by
 one strap from one row of the rail to the next, so each rail has one bump in 43.2 x 43.2 um. A
 bump lands at three points over 16 um of its strap. The points are under ``[power]`` in
@@ -94,7 +94,7 @@ mesh.
 Grid trials
 -----------
 
-Before routing we analysed the placed database (default activity, slow corner, the same feed
+Before routing, the analysis read the placed database (default activity, slow corner, the same feed
 points) with the grid as built and with one changed in a scratch session, to see where the drop
 comes from. The trial grid has M7 straps every 10.8 um and M8 and M9 straps at 2.0 um, the
 widest the rules allow.

@@ -12,7 +12,8 @@ column says otherwise. Hold is at the fast corner. A dash means the stage did no
 Run six-1 is the six-lane design (``six1.rst``): the frozen RTL of commit 3148417 and the flow of commit beb5f24 from an
 empty build folder, ``THREADS=8`` to the clock tree and 10 from global route on. Its figures at global route count the
 ``scan_en`` paths that exist only in the flow's constraints. Run six-2 is the same on commit 60ca982 (the post-freeze
-fill fix and a fanout limit in the flow's constraints), built stage by stage in the same way.
+fill fix and a fanout limit in the flow's constraints), built stage by stage in the same way. Run six-3 is one
+``make signoff THREADS=8`` from a clean clone of b277a90 (the same RTL and flow), whose databases equal six-2's.
 
 .. list-table::
    :header-rows: 1
@@ -237,6 +238,15 @@ fill fix and a fanout limit in the flow's constraints), built stage by stage in 
    * - six-2 final (``signoff.rst``)
      - 60ca982
      - detailed route (0 violations, 1 h 28 min), final report, GDS, SIGNOFF PASS
+     - +29.3 (sign-off)
+     - 0
+     - +6.8 (sign-off)
+     - 0
+     - 0
+     - 10,747 (78,583 cells)
+   * - six-3 (``six3.rst``)
+     - b277a90 (RTL 60ca982)
+     - ``make signoff THREADS=8`` from a clean clone: every stage byte-equal to six-2, hand-off views, SIGNOFF PASS
      - +29.3 (sign-off)
      - 0
      - +6.8 (sign-off)

@@ -1,6 +1,27 @@
 Sign-off runs
 =============
 
+Run six-3 and release 1.0: SIGNOFF PASS from a clean clone
+-----------------------------------------------------------
+
+Run six-3 is ``make signoff THREADS=8`` on a fresh clone of b277a90 with an empty build folder (``six3.rst``). Every
+database it built equals six-2's byte for byte, and its sign-off run gave the same figures::
+
+   $ make signoff THREADS=8
+   SIGNOFF PASS swd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``--record`` left ``runs/signoff.csv`` byte-equal, and the own checks that ``make signoff`` runs passed. The clone was
+then moved on to b87af36, which, besides documents and make targets, changes only the LEF abstract's M8 obstructions,
+adds the committed views in ``views/`` with their ``[[rebuilt]]`` entries, and adds a bad-input test. ``make handoff``
+rebuilt the LEF alone, and the release bars were applied to the same database::
+
+   $ signoff run -j 8 --release -D variant=base --out build/signoff-release signoff/swd.toml
+   SIGNOFF PASS swd: 30 passed; not applicable: frozen, antenna, levels, faults
+
+It took 34 minutes. ``rebuilt`` compared the four committed views with the rebuilt ones (4 of 4 items passed), and
+``record`` the run's figures with ``runs/signoff.csv`` (20 of 20). ``make own-checks`` ran on b87af36 beside it: every
+check and bad-input test passed, the new LEF writer test among them (``own_checks.rst``).
+
 Run six-2: SIGNOFF PASS
 -----------------------
 
