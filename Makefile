@@ -180,21 +180,37 @@ $(ACTIVITY)/workload_activity.txt: design.json $(TRACE_FILES) scripts/vcd_activi
 FINAL_RESULTS ?= $(WORK)/results/asap7/swd/$(SIGNOFF_VARIANT)
 FINAL_ORFS ?= $(ORFS) FLOW_VARIANT=$(SIGNOFF_VARIANT)
 HANDOFF := $(BUILD)/handoff
+HANDOFF_MODEL := $(HANDOFF)/model
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
+# Each mode and corner has a late and an early Liberty model; the functional ones keep the
+# names of the first release.
+LIB_PREFIX_func := swd_top
+LIB_PREFIX_shift := swd_top_shift
+HANDOFF_LIBS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF)/$(LIB_PREFIX_$(mode))_$(corner).lib $(HANDOFF)/$(LIB_PREFIX_$(mode))_$(corner)_early.lib))
+HANDOFF_BOUNDARIES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF_MODEL)/$(mode)_$(corner)_boundary.txt))
 HANDOFF_VIEWS := $(HANDOFF)/swd_top.gds $(HANDOFF)/swd_top.lef $(HANDOFF)/swd_top.v \
-  $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF)/swd_top_$(corner),.lib _arrival.txt .spef)) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/swd_top_$(corner).spef) $(HANDOFF_LIBS) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/swd_top_$(mode).sdc)
-HANDOFF_RUN = $(FINAL_ORFS) run SWD_FINAL_RESULTS=$(FINAL_RESULTS) SWD_HANDOFF=$(HANDOFF)
+HANDOFF_RUN = $(FINAL_ORFS) run SWD_FINAL_RESULTS=$(FINAL_RESULTS) SWD_HANDOFF=$(HANDOFF) \
+  SWD_HANDOFF_MODEL=$(HANDOFF_MODEL) SWD_FLOW_DIR=$(CURDIR)/flow
 # The typical corner reads the kit's typical cells and the SRAM's only view. The flow sets the
 # kit's list after reading the design's settings, so the list is passed unexpanded.
 TYP_LIBS := TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SWD_SRAM_LIBS)'
+# The model sessions run side by side, each on two threads: six of them take about 30 GB.
+MODEL_JOBS ?= 6
+MODEL_THREADS := 2
 
-.PHONY: check-liberty-budgets test-liberty-budgets
+.PHONY: check-liberty-agreement test-liberty-agreement handoff-views
 
-handoff: $(HANDOFF_VIEWS)
+handoff: handoff-views
 	@ls -l $(HANDOFF_VIEWS)
-	$(MAKE) --no-print-directory check-liberty-budgets
+	$(MAKE) --no-print-directory check-liberty-agreement
+
+handoff-views:
+	$(MAKE) --no-print-directory -j $(MODEL_JOBS) $(HANDOFF_VIEWS)
 
 $(HANDOFF)/swd_top.gds: $(FINAL_RESULTS)/6_final.gds
 	@mkdir -p $(HANDOFF)
@@ -217,12 +233,58 @@ $(HANDOFF)/swd_top_%.sdc: $(FINAL_RESULTS)/6_final.gds flow/handoff_sdc.tcl | $(
 	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=7_1_handoff_$* \
 	  SWD_HANDOFF_MODE=$* SWD_HANDOFF_SDC="$(SDC_$*)"
 
-# One corner a session, from the functional constraints.
-$(HANDOFF)/swd_top_%.lib $(HANDOFF)/swd_top_%_arrival.txt: $(FINAL_RESULTS)/6_final.gds flow/handoff_timing.tcl \
-  $(wildcard constraints/func/*.sdc) | $(BUILD)/setup/sram.mk
-	@mkdir -p $(HANDOFF)
-	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_timing.tcl RUN_LOG_NAME_STEM=7_2_handoff_$* \
-	  SWD_HANDOFF_SDC="$(SDC_func)" CORNERS=$* $(TYP_LIBS)
+# TIMING MODELS
+# For each mode and corner, one session times the flat block as sign-off does (the boundary:
+# every port's worst slack, the input capacitances, each clock's reference register), and a
+# second one characterizes the arcs on the same block without drivers or uncertainty, sweeping
+# the inputs' transitions and the outputs' loads (flow/handoff_timing.tcl). The Liberty writer
+# turns the tables into the late and the early model. The output nets' parasitics are read again
+# after each load, from a copy of their own.
+$(HANDOFF_MODEL)/ports.spef: $(FINAL_RESULTS)/6_final.gds scripts/spef_port_nets.py
+	@mkdir -p $(HANDOFF_MODEL)
+	scripts/spef_port_nets.py $(FINAL_RESULTS)/6_final.spef $@
+
+# The kit's corners, as its cell libraries state them, and its cells' transition limit
+# (default_max_transition), which the models put on every input.
+MODEL_VOLTAGE_slow := 0.63
+MODEL_VOLTAGE_typ := 0.70
+MODEL_VOLTAGE_fast := 0.77
+MODEL_TEMPERATURE_slow := 100
+MODEL_TEMPERATURE_typ := 25
+MODEL_TEMPERATURE_fast := 0
+MODEL_MAX_TRANSITION := 320
+# The constraints' input driver, from the kit's cell library of each corner. The clock pins get the
+# capacitance into which it has the delay that it has into the block's clock nets.
+MODEL_DRIVER := BUFx4_ASAP7_75t_R
+KIT_CORNER_slow := SS
+KIT_CORNER_typ := TT
+KIT_CORNER_fast := FF
+DRIVER_LIBRARY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(KIT_CORNER_$(1))_*.lib*)
+
+# $(1) mode, $(2) corner
+define MODEL_RULES
+$(HANDOFF_MODEL)/$(1)_$(2)_boundary.txt: $(FINAL_RESULTS)/6_final.gds flow/handoff_boundary.tcl \
+  flow/handoff_common.tcl $(wildcard constraints/$(1)/*.sdc) | $(BUILD)/setup/sram.mk
+	@mkdir -p $(HANDOFF_MODEL)
+	$$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_boundary.tcl RUN_LOG_NAME_STEM=7_2_boundary_$(1)_$(2) \
+	  SWD_HANDOFF_MODE=$(1) SWD_HANDOFF_SDC="$$(SDC_$(1))" CORNERS=$(2) $$(TYP_LIBS) NUM_CORES=$(MODEL_THREADS)
+
+$(HANDOFF_MODEL)/$(1)_$(2)_arcs.txt: $(HANDOFF_MODEL)/$(1)_$(2)_boundary.txt $(HANDOFF_MODEL)/ports.spef \
+  flow/handoff_timing.tcl flow/handoff_common.tcl | $(BUILD)/setup/sram.mk
+	$$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_timing.tcl RUN_LOG_NAME_STEM=7_3_arcs_$(1)_$(2) \
+	  SWD_HANDOFF_MODE=$(1) SWD_HANDOFF_SDC="$$(SDC_$(1))" CORNERS=$(2) $$(TYP_LIBS) NUM_CORES=$(MODEL_THREADS) \
+	  SWD_HANDOFF_PORT_SPEF=$(HANDOFF_MODEL)/ports.spef
+
+$(HANDOFF)/$(LIB_PREFIX_$(1))_$(2).lib $(HANDOFF)/$(LIB_PREFIX_$(1))_$(2)_early.lib &: \
+  $(HANDOFF_MODEL)/$(1)_$(2)_arcs.txt scripts/write_liberty_model.py
+	scripts/write_liberty_model.py $(HANDOFF_MODEL)/$(1)_$(2)_boundary.txt $(HANDOFF_MODEL)/$(1)_$(2)_arcs.txt \
+	  --late $(HANDOFF)/$(LIB_PREFIX_$(1))_$(2).lib --early $(HANDOFF)/$(LIB_PREFIX_$(1))_$(2)_early.lib \
+	  --voltage $(MODEL_VOLTAGE_$(2)) --temperature $(MODEL_TEMPERATURE_$(2)) --max-transition $(MODEL_MAX_TRANSITION) \
+	  --drive $(HANDOFF_MODEL)/$(1)_$(2)_drive.txt \
+	  --driver-library "$(call DRIVER_LIBRARY,$(2))" --driver-cell $(MODEL_DRIVER) --driver-pin Y \
+	  --work $(HANDOFF_MODEL)/calibration
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call MODEL_RULES,$(mode),$(corner)))))
 
 # A final database of the base flow is streamed here; the ECO's rules stream their own.
 ifneq ($(FINAL_RESULTS),$(ECO_RESULTS))
@@ -230,20 +292,35 @@ $(FINAL_RESULTS)/6_final.gds: $(FINAL_RESULTS)/6_final.odb
 	$(FINAL_ORFS) do-gds
 endif
 
-# PORT BUDGETS OF THE TIMING VIEWS
-# Each view's arcs and mean clock arrival against the limits' budgets, counted as in the functional constraints.
-check-liberty-budgets: $(HANDOFF)/swd_top_func.sdc \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/swd_top_$(corner).lib $(HANDOFF)/swd_top_$(corner)_arrival.txt)
-	scripts/check_liberty_budgets.py signoff/swd.limits.toml $(HANDOFF)/swd_top_func.sdc \
-	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/swd_top_$(corner).lib)
+# AGREEMENT OF THE MODELS WITH THE FLAT BLOCK
+# A top level that holds only the block, read by its models, is timed with each mode's clocks,
+# drivers, loads, budgets and bounds; every port's slack must lie within 2 ps above and 15 ps
+# below the flat block's (scripts/check_liberty_agreement.py). The mode's case analysis stays out,
+# since the models are the mode's, and the block's derates give way to the top level's own (the
+# same 5%) on everything but the block, whose models carry its variation. The drivers come from
+# the kit's cell library of the corner.
+AGREEMENT_SDC = $(foreach file,clocks ports scan crossings,constraints/$(1)/$(file).sdc)
+AGREEMENT_DIR := $(HANDOFF_MODEL)/agreement
+# $(1) mode, $(2) corner, $(3) late model, $(4) early model, $(5) work folder
+AGREEMENT = scripts/check_liberty_agreement.py --mode $(1) --corner $(2) \
+  --boundary $(HANDOFF_MODEL)/$(1)_$(2)_boundary.txt --late $(3) --early $(4) \
+  $(addprefix --cell-library ,$(call DRIVER_LIBRARY,$(2))) $(addprefix --sdc ,$(call AGREEMENT_SDC,$(1))) --work $(5)
 
-test-liberty-budgets:
-	tests/liberty_budgets_bad.sh
+check-liberty-agreement: $(HANDOFF_LIBS) $(HANDOFF_BOUNDARIES)
+	@status=0; $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(call AGREEMENT,$(mode),$(corner),$(HANDOFF)/$(LIB_PREFIX_$(mode))_$(corner).lib,\
+	  $(HANDOFF)/$(LIB_PREFIX_$(mode))_$(corner)_early.lib,$(AGREEMENT_DIR)) || status=1;)) exit $$status
+
+# The first release's models, which carry no variation, fail the same comparison.
+test-liberty-agreement: $(HANDOFF_BOUNDARIES)
+	tests/liberty_agreement_bad.sh $(CHECKS_DIR)/liberty_agreement_bad \
+	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  "$(call AGREEMENT,$(mode),$(corner),@LATE@,@EARLY@,$(CHECKS_DIR)/liberty_agreement_bad/$(mode)_$(corner))"))
 
 # COMMITTED VIEWS
 # The LEF and Liberty views are committed in views/ as copies of a hand-off build, and sign-off
 # compares them with each new build ([[rebuilt]] in signoff/swd.toml). This target renews them.
-COMMITTED_VIEWS := swd_top.lef $(foreach corner,$(HANDOFF_CORNERS),swd_top_$(corner).lib)
+COMMITTED_VIEWS := swd_top.lef $(notdir $(HANDOFF_LIBS))
 
 .PHONY: views
 views: $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS))
@@ -270,7 +347,7 @@ OWN_CHECKS ?= check-floorplan test-sram-list test-check-floorplan
 SIGNOFF_LOG := $(BUILD)/signoff.log
 
 signoff: setup synth floorplan place cts route final $(filter eco,$(SIGNOFF_VARIANT)) $(FINAL_RESULTS)/6_final.gds \
-  $(HANDOFF_VIEWS)
+  handoff-views
 	signoff run -j $(THREADS) --record -D variant=$(SIGNOFF_VARIANT) signoff/swd.toml > $(SIGNOFF_LOG) 2>&1; \
 	  status=$$?; tail -n 40 $(SIGNOFF_LOG); \
 	  $(MAKE) --no-print-directory own-checks || status=1; exit $$status
@@ -348,7 +425,7 @@ test-slvt-check:
 
 # With -k, every check gives its verdict even after one has failed.
 own-checks: scan-check four-state-check slvt-check test-scan-check test-four-state-check test-slvt-check \
-  check-liberty-budgets test-liberty-budgets test-handoff-lef
+  check-liberty-agreement test-liberty-agreement test-handoff-lef
 
 # TEST COMMAND
 # CI runs the function checks beside the flow to global placement; see scripts/ci.sh.
