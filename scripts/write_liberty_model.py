@@ -153,10 +153,12 @@ set ports {{{ports}}}
 set targets {{{targets}}}
 set totals {{{totals}}}
 set rising {{{rising}}}
+set slopes {{{slopes}}}
+set port_slews {{{port_slews}}}
 # The driver's delay into each port's lumped load: of the rising edge at a clock pin, else the mean
 # of rise and fall.
 proc delays {{loads}} {{
-  global pin_capacitance rising
+  global pin_capacitance rising slopes port_slews
   set index 0
   foreach load $loads {{
     set_load [expr {{max(0.0, $load - $pin_capacitance)}}] [get_nets a$index]
@@ -169,7 +171,10 @@ proc delays {{loads}} {{
   for {{set index 0}} {{$index < [llength $loads]}} {{incr index}} {{
     set pin [get_pins u$index/A]
     if {{[lindex $rising $index]}} {{
-      lappend found [get_property $pin arrival_max_rise]
+      # A clock pin's edge also moves the tree's arrival by its transition, as the models' own tables
+      # give it (slope ps/ps), against the transition that the driver gives the block's net.
+      set slew [get_property $pin slew_max_rise]
+      lappend found [expr {{[get_property $pin arrival_max_rise] + [lindex $slopes $index] * ($slew - [lindex $port_slews $index])}}]
     }} else {{
       lappend found [expr {{([get_property $pin arrival_max_rise] + [get_property $pin arrival_max_fall]) / 2.0}}]
     }}
@@ -208,7 +213,8 @@ foreach port $ports a $low b $high total $totals {{
 
 def effective_capacitances(work, library, cell, pin, ports, sta):
     """{port: capacitance}: the lumped load into which the driver has the delay that it has into the
-    port's net in the flat block. ports: {port: (total capacitance, target delay in ps, rising edge only)}."""
+    port's net in the flat block. ports: {port: (total capacitance, target delay in ps, clock pin,
+    slope of the tree's arrival over the clock pin's transition, the transition at the block's port)}."""
     work.mkdir(parents=True, exist_ok=True)
     names = sorted(ports)
     verilog = work / "input_pins.v"
@@ -225,7 +231,9 @@ def effective_capacitances(work, library, cell, pin, ports, sta):
         ports=" ".join("{" + name + "}" for name in names),
         targets=" ".join(f"{ports[name][1]:.4f}" for name in names),
         totals=" ".join(f"{ports[name][0]:.4f}" for name in names),
-        rising=" ".join("1" if ports[name][2] else "0" for name in names)))
+        rising=" ".join("1" if ports[name][2] else "0" for name in names),
+        slopes=" ".join(f"{ports[name][3]:.5f}" for name in names),
+        port_slews=" ".join(f"{ports[name][4]:.3f}" for name in names)))
     try:
         completed = subprocess.run([sta, "-no_init", "-no_splash", "-exit", str(script)], capture_output=True,
                                    text=True, timeout=600)
@@ -469,7 +477,25 @@ def main():
             late, early = arcs["reference_arrival"][name]
             delays[fields["port"]] = ((float(fields["reference_late"]) - late) +
                                       (float(fields["reference_early"]) - early)) / 2
-        inputs = {port: (boundary["capacitance"][port], delays[port], port in clock_ports)
+        # The tree's arrival over the clock pin's transition, from the late clock-to-output delays at the
+        # constraints' load: mean slope between the two clock transitions around the port's own.
+        slopes = {}
+        clock_slews = arcs["clock_slews"]
+        nominal = arcs["output_loads"].index(4.0) if 4.0 in arcs["output_loads"] else 0
+        for name, fields in boundary["clocks"].items():
+            port_slew = float(fields["slew_rise"])
+            upper = min(max(next((i for i, value in enumerate(clock_slews) if value >= port_slew), len(clock_slews) - 1), 1),
+                        len(clock_slews) - 1)
+            found = []
+            for (port, clock, side, transition), values in arcs["delays"].items():
+                if clock == name and side == "late":
+                    width = len(arcs["output_loads"])
+                    low = values[(upper - 1) * width + nominal]
+                    high = values[upper * width + nominal]
+                    found.append((high - low) / (clock_slews[upper] - clock_slews[upper - 1]))
+            slopes[fields["port"]] = (sum(found) / len(found) if found else 0.0, port_slew)
+        inputs = {port: (boundary["capacitance"][port], delays[port], port in clock_ports,
+                         slopes.get(port, (0.0, 0.0))[0], slopes.get(port, (0.0, 0.0))[1])
                   for port, direction in boundary["directions"].items() if direction == "input" and port in delays}
         capacitance = effective_capacitances(args.work / f"{mode}_{corner}", args.driver_library, args.driver_cell,
                                              args.driver_pin, inputs, args.sta)
@@ -483,7 +509,8 @@ def main():
                   f"constant) keep their net's capacitance: {' '.join(sorted(kept)[:6])}{' ...' if len(kept) > 6 else ''}")
         for port in sorted(clock_ports):
             print(f"write_liberty_model: {mode} {corner} {port}: the driver's delay {delays[port]:.2f} ps, "
-                  f"capacitance {capacitance[port]:.3f} of {boundary['capacitance'][port]:.3f} fF")
+                  f"tree slope {slopes[port][0]:.3f}, capacitance {capacitance[port]:.3f} of "
+                  f"{boundary['capacitance'][port]:.3f} fF")
         ratios = sorted(capacitance[port] / inputs[port][0] for port in inputs if inputs[port][0] > 0)
         if not ratios:
             raise ModelError("no input has a drive delay")
