@@ -256,6 +256,10 @@ MODEL_MAX_TRANSITION := 320
 # The constraints' input driver, from the kit's cell library of each corner. The clock pins get the
 # capacitance into which it has the delay that it has into the block's clock nets.
 MODEL_DRIVER := BUFx4_ASAP7_75t_R
+# A lumped input capacitance stands for a resistive net only approximately: on the clock-tree
+# database, the top level read up to 1.6 ps more hold slack than the flat block at inputs with long
+# nets. Every check and late delay of the models is 1 ps longer, and every early delay 1 ps shorter.
+MODEL_GUARD_PS := 1
 KIT_CORNER_slow := SS
 KIT_CORNER_typ := TT
 KIT_CORNER_fast := FF
@@ -282,7 +286,7 @@ $(HANDOFF)/$(LIB_PREFIX_$(1))_$(2).lib $(HANDOFF)/$(LIB_PREFIX_$(1))_$(2)_early.
 	  --voltage $(MODEL_VOLTAGE_$(2)) --temperature $(MODEL_TEMPERATURE_$(2)) --max-transition $(MODEL_MAX_TRANSITION) \
 	  --drive $(HANDOFF_MODEL)/$(1)_$(2)_drive.txt \
 	  --driver-library "$(call DRIVER_LIBRARY,$(2))" --driver-cell $(MODEL_DRIVER) --driver-pin Y \
-	  --work $(HANDOFF_MODEL)/calibration
+	  --work $(HANDOFF_MODEL)/calibration --guard $(MODEL_GUARD_PS)
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call MODEL_RULES,$(mode),$(corner)))))
 

@@ -100,14 +100,14 @@ proc write_port_slacks {channel} {
 # transition of the same slew at the port, the wire's alone. The difference is what the models'
 # input capacitance must give the driver (scripts/write_liberty_model.py).
 proc write_drive_lines {channel} {
-  set block [ord::get_db_block]
+  set block [expr {[info commands ::ord::get_db_block] ne "" ? [ord::get_db_block] : ""}]
   sta::redirect_string_begin
   report_worst_slack -max
   report_worst_slack -min
   sta::redirect_string_end
   foreach port [sorted_ports input] {
     set name [get_full_name $port]
-    set net [get_nets [[[$block findBTerm $name] getNet] getName]]
+    set net [get_nets [expr {$block ne "" ? [[[$block findBTerm $name] getNet] getName] : $name}]]
     set loads {}
     foreach pin [get_pins -of_objects $net] {
       if {[get_property $pin direction] eq "input"} {

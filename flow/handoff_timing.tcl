@@ -211,15 +211,31 @@ proc input_arc {end} {
 # PATH-BASED ARCS
 # The arcs of one input at the present transitions, from its path ends:
 # {{port clock kind transition} value}.
+# An input whose paths also reach outputs (rst_n in shift mode, around the reset synchronizer to the
+# stream outputs that the reset holds low) has combinational arcs besides:
+# {comb input output late|early output_transition} {delay slew}, with the delay from the input
+# port to the output port, worst over the input's two edges.
 proc input_arcs {port} {
   set name [get_full_name $port]
   set arcs {}
   foreach transition {rise fall} {
     foreach side {max min} {
       set ends [find_timing_paths -${transition}_from $port -path_delay $side \
-        -group_path_count 50 -endpoint_path_count 1]
+        -group_path_count 50 -endpoint_path_count 2]
       foreach end $ends {
         if {[unclocked_end $end]} continue
+        if {[$end is_output_delay]} {
+          set output [get_full_name [get_property $end endpoint]]
+          set points [get_property $end points]
+          set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+          set edge [expr {[$end end_transition] eq "^" ? "rise" : "fall"}]
+          set late [expr {$side eq "max" ? "late" : "early"}]
+          set key [list comb $name $output $late $edge]
+          if {![dict exists $arcs $key] || ($side eq "max" ? $delay > [lindex [dict get $arcs $key] 0] : $delay < [lindex [dict get $arcs $key] 0])} {
+            dict set arcs $key [list $delay [get_property [get_ports $output] slew_${side}_$edge]]
+          }
+          continue
+        }
         lassign [input_arc $end] kind clock value
         set key [list $name $clock $kind $transition]
         if {![dict exists $arcs $key] || $value > [dict get $arcs $key]} {
@@ -269,6 +285,11 @@ proc classify_input {port} {
         set simple 0
         continue
       }
+      if {[$end is_output_delay]} {
+        set simple 0
+        lappend ::combinational_outputs [get_full_name [get_property $end endpoint]]
+        continue
+      }
       lassign [input_arc $end] kind clock value
       if {$side eq "max"} {
         set at_port [get_property [lindex [get_property $end points] 0] arrival]
@@ -292,12 +313,28 @@ proc classify_input {port} {
   return [list $simple $keys $worst]
 }
 
+# The path ends at an output that a register launches; an output that an input also reaches
+# combinationally keeps its worst register paths among the ten worst to it.
+proc register_ends {port side {transition ""}} {
+  set from [expr {$transition eq "" ? "-to" : "-${transition}_to"}]
+  set count [expr {[get_full_name $port] in $::combinational_outputs ? 10 : 1}]
+  set found {}
+  foreach end [find_timing_paths $from $port -path_delay $side -group_path_count 50 -endpoint_path_count $count] {
+    if {[get_full_name [get_property $end startpoint]] in $::input_names} continue
+    lappend found $end
+  }
+  if {$count > 1 && ![llength $found]} {
+    error "handoff_timing: no register path among the ten worst to output [get_full_name $port]"
+  }
+  return $found
+}
+
 proc classify_output {port} {
   set found {}
   set simple 1
   foreach side {max min} {
     set credits {}
-    foreach end [find_timing_paths -to $port -path_delay $side -group_path_count 50 -endpoint_path_count 1] {
+    foreach end [register_ends $port $side] {
       lassign [output_credit $end $side] clock credit
       dict set credits $clock $credit
     }
@@ -383,6 +420,34 @@ proc all_input_arcs {} {
   return $arcs
 }
 
+# The arcs of an output that an input also reaches, from its register paths.
+proc output_arcs_by_paths {port credits} {
+  set name [get_full_name $port]
+  set arcs {}
+  foreach side {max min} {
+    foreach transition {rise fall} {
+      foreach end [register_ends $port $side $transition] {
+        set clock [clock_name [get_property $end startpoint_clock]]
+        set credit [dict get $credits $side $clock]
+        set arrival [ps [$end data_arrival_time]]
+        if {$side eq "max"} {
+          set key [list $name $clock late $transition]
+          set value [expr {$arrival - $credit}]
+          set better [expr {![dict exists $arcs $key] || $value > [lindex [dict get $arcs $key] 0]}]
+        } else {
+          set key [list $name $clock early $transition]
+          set value [expr {$arrival + $credit}]
+          set better [expr {![dict exists $arcs $key] || $value < [lindex [dict get $arcs $key] 0]}]
+        }
+        if {$better} {
+          dict set arcs $key [list $value [get_property $port slew_${side}_$transition]]
+        }
+      }
+    }
+  }
+  return $arcs
+}
+
 proc all_output_arcs {} {
   update_all
   set arcs {}
@@ -391,7 +456,25 @@ proc all_output_arcs {} {
     if {!$simple} {
       error "handoff_timing: output [get_full_name $port] is checked on more than one clock"
     }
-    set arcs [dict merge $arcs [output_arcs_at_port $port $credits]]
+    if {[get_full_name $port] in $::combinational_outputs} {
+      set arcs [dict merge $arcs [output_arcs_by_paths $port $credits]]
+    } else {
+      set arcs [dict merge $arcs [output_arcs_at_port $port $credits]]
+    }
+  }
+  return $arcs
+}
+
+# The combinational arcs of the inputs that have them, at the present loads.
+proc all_combinational_arcs {} {
+  set arcs {}
+  foreach port $::inputs {
+    if {[lindex [dict get $::input_classes [get_full_name $port]] 0]} continue
+    dict for {key value} [input_arcs $port] {
+      if {[lindex $key 0] eq "comb"} {
+        dict set arcs $key $value
+      }
+    }
   }
   return $arcs
 }
@@ -422,6 +505,11 @@ foreach name $clock_port_names {
   lappend clock_port_list [get_ports $name]
 }
 
+set input_names {}
+foreach port $inputs {
+  lappend input_names [get_full_name $port]
+}
+set combinational_outputs {}
 set_input_transition $nominal_slew $inputs
 set input_classes {}
 set complex {}
@@ -436,12 +524,14 @@ set output_classes {}
 foreach port $outputs {
   dict set output_classes [get_full_name $port] [classify_output $port]
 }
+set combinational_outputs [lsort -unique $combinational_outputs]
 puts "handoff_timing: [llength $inputs] inputs, [llength $complex] swept by their path ends ($complex);\
-  [llength $outputs] outputs"
+  [llength $outputs] outputs, [llength $combinational_outputs] of them also reached from an input"
 
 # The figures at the ports must give the path ends' worst arcs, rise or fall.
 set by_ports {}
 dict for {key value} [all_input_arcs] {
+  if {[lindex $key 0] eq "comb"} continue
   set arc [lrange $key 0 2]
   if {![dict exists $by_ports $arc] || $value > [dict get $by_ports $arc]} {
     dict set by_ports $arc $value
@@ -473,10 +563,12 @@ foreach slew $input_slews {
 # parasitics until they are read again, so the output nets' own SPEF is read after each load.
 set_input_transition $nominal_slew $inputs
 set by_load {}
+set comb_by_load {}
 foreach load $output_loads {
   set_load $load $outputs
   read_spef $::env(SWD_HANDOFF_PORT_SPEF)
   dict set by_load $load [all_output_arcs]
+  dict set comb_by_load $load [all_combinational_arcs]
   same_keys [dict get $by_load [lindex $output_loads 0]] [dict get $by_load $load] "an output load of $load fF"
   puts "handoff_timing: output load $load fF, [dict size [dict get $by_load $load]] arcs"
 }
@@ -510,8 +602,27 @@ puts $table [list clock_slews {*}$clock_slews]
 foreach line [concat $clock_tree_lines $reference_lines] {
   puts $table $line
 }
+# A combinational arc's delays run over the input transitions, each over the loads: the change
+# that the load makes at the middle input transition is added to the delay at each input
+# transition and the constraints' load. Its transitions are those at each load.
+dict for {key base} $base_inputs {
+  if {[lindex $key 0] ne "comb"} continue
+  set values {}
+  set slews {}
+  foreach slew $input_slews {
+    set at_slew [lindex [dict get $by_slew $slew $key] 0]
+    foreach load $output_loads {
+      lassign [dict get $comb_by_load $load $key] at_load slew_at_load
+      lappend values [format %.3f [expr {$at_slew + $at_load - [lindex $base 0]}]]
+      lappend slews [format %.3f $slew_at_load]
+    }
+  }
+  puts $table [list comb {*}[lrange $key 1 end] {*}$values]
+  puts $table [list comb_transition {*}[lrange $key 1 end] {*}$slews]
+}
 # A check's values run over the input transitions, each over the clock transitions.
 dict for {key base} $base_inputs {
+  if {[lindex $key 0] eq "comb"} continue
   set values {}
   foreach slew $input_slews {
     set value [dict get $by_slew $slew $key]

@@ -124,6 +124,12 @@ def read_arcs(path):
             if len(values) != len(arcs.get("input_slews", [])) * len(arcs.get("clock_slews", [])):
                 raise ModelError(f"{where}: {len(values)} values for the input and clock transitions")
             arcs["checks"].append((port, clock, timing_type, transition, values))
+        elif kind in ("comb", "comb_transition"):
+            source, port, side, transition = words[1:5]
+            values = [number(word, where) for word in words[5:]]
+            if len(values) != len(arcs.get("input_slews", [])) * len(arcs.get("output_loads", [])):
+                raise ModelError(f"{where}: {len(values)} values for the input transitions and output loads")
+            arcs.setdefault(kind, {})[(port, source, side, transition)] = values
         elif kind in ("delay", "transition"):
             port, clock, side, transition = words[1:5]
             values = [number(word, where) for word in words[5:]]
@@ -137,6 +143,8 @@ def read_arcs(path):
             raise ModelError(f"{path}: no {key} line")
     if set(arcs["delays"]) != set(arcs["transitions"]):
         raise ModelError(f"{path}: delays and transitions name different arcs")
+    if set(arcs.get("comb", {})) != set(arcs.get("comb_transition", {})):
+        raise ModelError(f"{path}: combinational delays and transitions name different arcs")
     return arcs
 
 
@@ -176,7 +184,9 @@ proc delays {{loads}} {{
       set slew [get_property $pin slew_max_rise]
       lappend found [expr {{[get_property $pin arrival_max_rise] + [lindex $slopes $index] * ($slew - [lindex $port_slews $index])}}]
     }} else {{
-      lappend found [expr {{([get_property $pin arrival_max_rise] + [get_property $pin arrival_max_fall]) / 2.0}}]
+      # A data input's transition moves its paths' delay too, by the slope of its setup arcs.
+      set slew [expr {{([get_property $pin slew_max_rise] + [get_property $pin slew_max_fall]) / 2.0}}]
+      lappend found [expr {{([get_property $pin arrival_max_rise] + [get_property $pin arrival_max_fall]) / 2.0 + [lindex $slopes $index] * ($slew - [lindex $port_slews $index])}}]
     }}
   }}
   return $found
@@ -306,6 +316,18 @@ def pin_text(name, direction, body, indent):
     return lines
 
 
+def guarded(arcs, guard):
+    """The arcs with the guard band: every check and late delay longer, every early delay shorter."""
+    result = dict(arcs)
+    result["checks"] = [(port, clock, kind, transition, [value + guard for value in values])
+                        for port, clock, kind, transition, values in arcs["checks"]]
+    result["delays"] = {key: [value + (guard if key[2] == "late" else -guard) for value in values]
+                        for key, values in arcs["delays"].items()}
+    result["comb"] = {key: [value + (guard if key[2] == "late" else -guard) for value in values]
+                      for key, values in arcs.get("comb", {}).items()}
+    return result
+
+
 def model_text(boundary, arcs, side, library, note, voltage, temperature, max_transition, input_capacitance):
     slews = arcs["input_slews"]
     loads = arcs["output_loads"]
@@ -364,6 +386,21 @@ def model_text(boundary, arcs, side, library, note, voltage, temperature, max_tr
                     limits.append(limit)
             if limits:
                 body.append(f"max_capacitance : {min(limits):.3f};")
+            combinational = {}
+            for (output, source, arc_side, transition), values in arcs.get("comb", {}).items():
+                if output == port and arc_side == side:
+                    combinational.setdefault(source, {})[transition] = (
+                        values, arcs["comb_transition"][(output, source, arc_side, transition)])
+            for source, transitions in sorted(combinational.items()):
+                body += ["timing() {", f'  related_pin : "{source}";', "  timing_sense : non_unate;",
+                         "  timing_type : combinational;"]
+                for transition in ("rise", "fall"):
+                    if transition in transitions:
+                        values, slew_values = transitions[transition]
+                        for group, table in ((f"cell_{transition}", values), (f"{transition}_transition", slew_values)):
+                            body += [f"  {group}(swd_combinational) {{",
+                                     f"    values({rows_text(table, len(loads), 11)});", "  }"]
+                body.append("}")
             for clock, transitions in sorted(arcs_of_port.items()):
                 if clock not in boundary["clocks"]:
                     raise ModelError(f"output {port} is launched by {clock}, which has no port")
@@ -400,7 +437,10 @@ def model_text(boundary, arcs, side, library, note, voltage, temperature, max_tr
               "    variable_2 : related_pin_transition;", f'    index_1("{values_text(slews)}");',
               f'    index_2("{values_text(clock_slews)}");', "  }", "  lu_table_template(swd_output_load) {",
               "    variable_1 : input_net_transition;", "    variable_2 : total_output_net_capacitance;",
-              f'    index_1("{values_text(clock_slews)}");', f'    index_2("{values_text(loads)}");', "  }"]
+              f'    index_1("{values_text(clock_slews)}");', f'    index_2("{values_text(loads)}");', "  }",
+              "  lu_table_template(swd_combinational) {", "    variable_1 : input_net_transition;",
+              "    variable_2 : total_output_net_capacitance;", f'    index_1("{values_text(slews)}");',
+              f'    index_2("{values_text(loads)}");', "  }"]
 
     buses = {}
     singles = []
@@ -452,6 +492,8 @@ def main():
     parser.add_argument("--driver-pin", required=True)
     parser.add_argument("--work", type=pathlib.Path, required=True)
     parser.add_argument("--sta", default="sta")
+    parser.add_argument("--guard", type=float, required=True,
+                        help="ps added to every check and late delay and taken from every early delay")
     args = parser.parse_args()
     try:
         boundary = read_boundary(args.boundary)
@@ -494,6 +536,28 @@ def main():
                     high = values[upper * width + nominal]
                     found.append((high - low) / (clock_slews[upper] - clock_slews[upper - 1]))
             slopes[fields["port"]] = (sum(found) / len(found) if found else 0.0, port_slew)
+        # A data input's paths over its transition: the slope of its setup and recovery arcs between the two
+        # input transitions around the one that the driver gives it, mean of rise and fall, or the negative
+        # slope of its hold arcs where it has no setup arc.
+        input_slews = arcs["input_slews"]
+        width = len(arcs["clock_slews"])
+        for port, words in boundary.get("drive", {}).items():
+            if port in clock_ports:
+                continue
+            port_slew = (float(words[3]) + float(words[4])) / 2
+            upper = min(max(next((i for i, value in enumerate(input_slews) if value >= port_slew), len(input_slews) - 1), 1),
+                        len(input_slews) - 1)
+            found = {"setup": [], "hold": []}
+            for arc_port, clock, timing_type, transition, values in arcs["checks"]:
+                if arc_port != port:
+                    continue
+                slope = (values[upper * width] - values[(upper - 1) * width]) / (input_slews[upper] - input_slews[upper - 1])
+                if timing_type.startswith(("setup", "recovery")):
+                    found["setup"].append(slope)
+                else:
+                    found["hold"].append(-slope)
+            chosen = found["setup"] or found["hold"]
+            slopes[port] = (sum(chosen) / len(chosen) if chosen else 0.0, port_slew)
         inputs = {port: (boundary["capacitance"][port], delays[port], port in clock_ports,
                          slopes.get(port, (0.0, 0.0))[0], slopes.get(port, (0.0, 0.0))[1])
                   for port, direction in boundary["directions"].items() if direction == "input" and port in delays}
@@ -523,8 +587,8 @@ def main():
             note = (f"Generated by make handoff (flow/handoff_timing.tcl, scripts/write_liberty_model.py) from the "
                     f"block's final database: {mode} mode, {corner} corner, {side} arcs for {analysis}-delay analysis. "
                     f"Do not edit.")
-            text = model_text(boundary, arcs, side, library, note, args.voltage, args.temperature, args.max_transition,
-                              capacitance)
+            text = model_text(boundary, guarded(arcs, args.guard), side, library, note, args.voltage,
+                              args.temperature, args.max_transition, capacitance)
             partial = path.with_name(path.name + ".partial")
             partial.write_text(text)
             partial.replace(path)
