@@ -256,10 +256,11 @@ MODEL_MAX_TRANSITION := 320
 # The constraints' input driver, from the kit's cell library of each corner. The clock pins get the
 # capacitance into which it has the delay that it has into the block's clock nets.
 MODEL_DRIVER := BUFx4_ASAP7_75t_R
-# A lumped input capacitance stands for a resistive net only approximately: on the clock-tree
-# database, the top level read up to 1.6 ps more hold slack than the flat block at inputs with long
-# nets. Every check and late delay of the models is 1 ps longer, and every early delay 1 ps shorter.
-MODEL_GUARD_PS := 1
+# A lumped input capacitance stands for a resistive net only approximately: on the routed database
+# with a guard band of 1 ps, the top level read up to 2.1 ps more hold slack at TT than the flat
+# block (scan_in[10], 20 fF and 15 ps of wire to its first load), 3.1 ps before the guard band.
+# Every check and late delay of the models is 2 ps longer, and every early delay 2 ps shorter.
+MODEL_GUARD_PS := 2
 KIT_CORNER_slow := SS
 KIT_CORNER_typ := TT
 KIT_CORNER_fast := FF
@@ -316,8 +317,8 @@ check-liberty-agreement: $(HANDOFF_LIBS) $(HANDOFF_BOUNDARIES)
 	  $(HANDOFF)/$(LIB_PREFIX_$(mode))_$(corner)_early.lib,$(AGREEMENT_DIR)) || status=1;)) exit $$status
 
 # The first release's models, which carry no variation, fail the same comparison.
-test-liberty-agreement: $(HANDOFF_BOUNDARIES)
-	tests/liberty_agreement_bad.sh $(CHECKS_DIR)/liberty_agreement_bad \
+test-liberty-agreement: $(HANDOFF_BOUNDARIES) $(HANDOFF_LIBS)
+	tests/liberty_agreement_bad.sh $(CHECKS_DIR)/liberty_agreement_bad $(HANDOFF) \
 	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	  "$(call AGREEMENT,$(mode),$(corner),@LATE@,@EARLY@,$(CHECKS_DIR)/liberty_agreement_bad/$(mode)_$(corner))"))
 

@@ -153,7 +153,7 @@ Port budgets
 ------------
 
 Every budget counts from the mean arrival of the port's clock at the block's registers, not from the clock pin. The
-Liberty models count from the clock pins and carry that arrival beside them (see Hand-off views). The handshake signal
+Liberty models count from the clock pins; Timing models gives the arrival to add. The handshake signal
 of each stream gets the budget of its stream.
 
 .. list-table::
@@ -306,16 +306,166 @@ Hand-off views
        and written flat, so each port budget names the register nearest this layout's mean clock arrival
      - Sign-off reads the same mode constraints in its timing checks
    * - Liberty
-     - One timing model each for SS, TT and FF (``write_timing_model``), each written by its own OpenROAD run with only
-       its corner loaded, and without the inputs' driving cells, which would count into every arc. VDD and VSS are supply
-       pins. The mean clock arrival at the registers of each corner is written beside the model, since the model does
-       not hold it
-     - ``make check-liberty-budgets`` (``scripts/check_liberty_budgets.py``) compares each port's setup and
-       clock-to-output arcs, with that arrival, against the port budgets of the sign-off limits. It is seen to fail on
-       bad models (``make test-liberty-budgets``)
+     - Two timing models for each mode (``func``, ``shift``) and corner (SS, TT, FF): a late one for maximum-delay
+       analysis and an early one for minimum-delay analysis, characterized on the routed block with the block's 5%
+       variation (see Timing models)
+     - ``make check-liberty-agreement`` times a top level that holds only the block, read by its models, and holds
+       every port's slack to within 2 ps above and 15 ps below the flat block's. It is seen to fail on the first
+       release's models (``make test-liberty-agreement``)
 
-The LEF abstract and the three Liberty models are also committed in ``views/`` as generated files, each naming the
-script that wrote it; sign-off's rebuilt check compares them with the views of every new build.
+The LEF abstract and the twelve Liberty models are also committed in ``views/`` as generated files, each naming the
+scripts that wrote it; sign-off's rebuilt check compares them with the views of every new build.
 
-The Liberty's arcs count from the clock pins, so a top level that times the block with the models needs no other view of
-its clock tree. The TT model reads the kit's typical cells with the SRAM's one view.
+Timing models
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - File
+     - Mode
+     - Read for
+   * - ``swd_top_{slow,typ,fast}.lib``
+     - ``func``
+     - maximum delay (setup, recovery): ``read_liberty -max`` in OpenSTA
+   * - ``swd_top_{slow,typ,fast}_early.lib``
+     - ``func``
+     - minimum delay (hold, removal): ``read_liberty -min``
+   * - ``swd_top_shift_{slow,typ,fast}.lib``
+     - ``shift``
+     - maximum delay
+   * - ``swd_top_shift_{slow,typ,fast}_early.lib``
+     - ``shift``
+     - minimum delay
+
+Each file holds one cell, ``swd_top``, so a top level reads the pair of its mode and corner. A Liberty arc holds one
+delay, which is why the late and the early clock-to-output delays are in files of their own; both files carry every
+setup, recovery, hold and removal arc and every pin limit, so that either one read alone still checks every input.
+The ``shift`` models are a mode of their own, since the mode's case analysis (every scan flop's select and
+``test_mode`` high) changes which paths exist: in them the scan ports and ``scan_en`` are timed at the shift clocks.
+
+What the models carry:
+
+* Variation: every arc is taken from the flat block timed with its extracted wires and the 5% early and late derates on
+  cells and wires (10% on the SRAMs), as sign-off times it. Setup and recovery arcs and late clock-to-output delays
+  come from the late analysis, hold and removal arcs and early delays from the early one. Sign-off gives the port paths
+  no reconvergence credit between a budget's reference register and the block's registers, and the models take none.
+* Input checks: setup, hold, recovery and removal arcs as tables over the input's transition (5 to 320 ps) and the
+  clock pin's transition (10 to 80 ps). ``rst_n`` in ``func`` and ``hresetn`` towards ``clk`` are bounded by
+  ``set_max_delay -ignore_clock_latency`` in the constraints; their arcs are the path's delay plus the register's
+  check, to be read with the same bound at the top level.
+* Outputs: clock-to-output delay and output transition as tables over the clock pin's transition and the load (1 to
+  64 fF).
+* Combinational arcs: in ``shift``, ``test_mode`` takes ``rst_n`` around its synchronizer to the core reset, which
+  holds ``act_ready``, ``fill_ready`` and ``pair_valid`` low, so ``rst_n`` reaches those outputs without a register.
+  The ``shift`` models carry these arcs as delay and transition tables over the input's transition and the load; the
+  same outputs' clock-to-output arcs come from their register paths alone.
+* Pin limits: ``max_transition`` of 320 ps on every data input (the cells' own limit), 80 ps on the clock pins (the
+  range of the tables), and ``max_capacitance`` on each output at the load where its late transition reaches 320 ps.
+* Input capacitance: an input's net can run far into the block (the clock pins' reach the tree's root), and its
+  resistance hides part of its capacitance from the driver. Lumped, the whole of it would give a driver at the top
+  level a longer delay than it has into the block, which delays the clock pins' edges and the data. Each input's capacitance is therefore the lumped load into which the
+  constraints' driver, ``BUFx4_ASAP7_75t_R``, has the delay that it has into the block's net in the flat timing. For
+  a data input that is the delay to the net's first load with that driver, less the delay with an ideal edge of the
+  same transition, mean of rise and fall. For a clock pin it is the rising clock's arrival at the reference register
+  with the driver, less that with an ideal edge, since the clock's edge matters where it reaches the registers; the
+  driver's delay into the lumped load is then counted with the change of the tree's arrival that the load's own
+  transition makes, as the models' tables give it. On run six-4's database the clock pins get 8.4 of their nets' 9.7 fF
+  (``clk``) and 8.4 of 9.5 fF (``hclk``) at SS and 7.4 of 10.2 and 7.0 of 9.7 fF at FF, and the data inputs 0.58 to
+  1.00 of their nets' capacitance. An input that drives no pin, or that the mode holds constant, keeps its net's.
+* Guard band: every setup, recovery, hold and removal arc is 2 ps longer and every late delay 2 ps longer, every early
+  delay 2 ps shorter, than the characterized figure. Without it the top level read up to 3.1 ps more slack than the
+  flat block (hold of ``scan_in[10]`` at TT, an input of 20 fF with 15 ps of wire to its first load), which the lumped
+  capacitance does not follow exactly.
+* Clock pins: the tree's earliest and latest arrival at the block's registers (``min_clock_tree_path`` and
+  ``max_clock_tree_path``).
+
+The arcs count from the block's clock pins, as any hardened block's do: a top level that delivers the clock to the pin
+later delays the capture and the launch by as much. The port budgets, however, count from the mean arrival at the
+block's registers (see Port budgets). A top level that sets the budgets as the block's constraints do adds the
+arrival at the reference register that sign-off uses, late for maximum delay and early for minimum delay, to each
+input delay, and subtracts it from each output delay. The check does exactly that, with the figures below.
+
+The arrival at the reference registers of run six-4's database, the same in both modes (from the boundary sessions;
+the mean arrival at all registers, which the budgets are set against, is beside it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - Reference register's arrival, late and early (ps)
+     - Mean arrival at the registers (ps)
+   * - SS
+     - ``clk``
+     - 363.0, 312.3
+     - 337.7
+   * - SS
+     - ``hclk``
+     - 132.9, 115.1
+     - 124.0
+   * - TT
+     - ``clk``
+     - 268.8, 235.2
+     - 252.0
+   * - TT
+     - ``hclk``
+     - 97.0, 84.1
+     - 90.5
+   * - FF
+     - ``clk``
+     - 218.4, 190.4
+     - 204.4
+   * - FF
+     - ``hclk``
+     - 76.8, 66.8
+     - 71.8
+
+How they were made. ``write_timing_model`` writes no derates, scalar checks and no pin limits, so the models are
+written by the project's own generator from the timer's own figures: for each mode and corner, one OpenROAD session
+times the routed block as sign-off reads it (``flow/handoff_boundary.tcl``), and a second one repeats that without
+input drivers or clock uncertainty and sweeps the inputs' transitions, the outputs' loads and the clock pins'
+transitions (``flow/handoff_timing.tcl``); ``scripts/write_liberty_model.py`` finds the input capacitances and
+writes the tables. A second
+characterization session was chosen over a setting of the model writer, which has none for variation or tables, and
+the generator reads every arc from path ends that the timer itself reports, so the models follow what sign-off times.
+
+What the models leave out, for the top level to add:
+
+* Clock uncertainty: the check adds the constraints' own (28 ps setup on ``clk``, 75 ps on ``hclk``, 8 ps hold).
+* The SoC's own derate belongs on the top level's cells and wires, not on the ``swd_top`` instance, whose arcs already
+  carry the block's 5%: set the instance's derate to 1.0 where a derate is set for the whole design.
+* The SRAM's timing model is typical only (see SRAM timing model): no port path passes through an SRAM, but the
+  figures of the models rest on the same library set as sign-off's.
+* The arcs at a clock transition other than the one the constraints' driver gives are the arcs at that transition
+  moved by the change that it makes at the middle input transition and the constraints' load; the input transition's
+  and load's effects are taken at the driver's clock transition. Clock transitions above 80 ps are outside the tables.
+* Power: the models carry no power tables.
+* ``test_mode`` has no arc in either mode: the constraints hold it by case analysis.
+
+Agreement with the flat block (run six-4, ``make check-liberty-agreement``; ``runs/timing_models.rst``): the top
+level's slack minus the flat block's, over every port, is
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, judged analyses
+     - ``func``
+     - ``shift``
+   * - SS, setup
+     - -5.1 to -1.5 ps
+     - -5.1 to -1.5 ps
+   * - TT, setup and hold
+     - -4.4 to +1.1 ps
+     - -4.4 to +1.1 ps
+   * - FF, hold
+     - -2.2 to +0.4 ps
+     - -2.2 to +0.4 ps
+
+within the bounds of +2 and -15 ps. The first release's models, judged the same way, read up to 33 ps too much setup
+slack at SS on ``fill_valid`` and 11 ps too much hold slack at FF on ``pair_ready`` (``make test-liberty-agreement``).
+The flat block's figures are the project's own timing of the routed block with the flow's extraction, which gives
+sign-off's: +29.3 ps of setup at SS on ``fill_valid``, +149.9 ps at TT and +214.0 ps at FF.
+
+The TT models read the kit's typical cells with the SRAM's one view.
