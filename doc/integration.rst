@@ -5,7 +5,9 @@ Spurfowl-SWD is the sparse weight decoder in front of one NPU core's MAC array, 
 1.06 GHz. It has six lanes and sends up to 24 weight-activation pairs a cycle. Its ten SRAMs sit along the south edge,
 and the process monitor's keep-out takes its northeast corner. The behaviour at the ports and the register map are in
 the Spurfowl-SWD interface document. The figures below name run six-2; release 1.0 is run six-3's database, which a
-clean-clone ``make signoff`` rebuilt equal to six-2's byte for byte, so they hold for it too.
+clean-clone ``make signoff`` rebuilt equal to six-2's byte for byte, so they hold for it too. Release 1.1 keeps that
+layout (run six-4 rebuilt it with the same LEF abstract and sign-off figures) and replaces the timing models; the
+figures of Timing models name run six-4.
 
 Outline
 -------
@@ -349,8 +351,8 @@ What the models carry:
 
 * Variation: every arc is taken from the flat block timed with its extracted wires and the 5% early and late derates on
   cells and wires (10% on the SRAMs), as sign-off times it. Setup and recovery arcs and late clock-to-output delays
-  come from the late analysis, hold and removal arcs and early delays from the early one. Sign-off gives the port paths
-  no reconvergence credit between a budget's reference register and the block's registers, and the models take none.
+  come from the late analysis, hold and removal arcs and early delays from the early one. Each check arc is read from
+  its path's slack, so whatever reconvergence credit the timer gives a port path is in the arc as sign-off counts it.
 * Input checks: setup, hold, recovery and removal arcs as tables over the input's transition (5 to 320 ps) and the
   clock pin's transition (10 to 80 ps). ``rst_n`` in ``func`` and ``hresetn`` towards ``clk`` are bounded by
   ``set_max_delay -ignore_clock_latency`` in the constraints; their arcs are the path's delay plus the register's

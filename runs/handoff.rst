@@ -1,5 +1,5 @@
-Hand-off views of runs six-2 and six-3
-======================================
+Hand-off views of runs six-2, six-3 and six-4
+=============================================
 
 ``make handoff THREADS=4`` built every view from six-2's signed-off database (``SIGNOFF_VARIANT=base``) into
 ``build/handoff`` in 11 minutes, each timing view in a session of its own with one corner loaded. Run six-3's
@@ -29,21 +29,19 @@ write a first line or comment naming the script, and which obstruct M8 only at t
    * - ``swd_top_func.sdc``, ``swd_top_shift.sdc``
      - 336,701 and 1,307,633
      - flat, read on the routed block
-   * - ``swd_top_{slow,typ,fast}.lib``
+   * - ``swd_top_{slow,typ,fast}.lib`` (release 1.0)
      - 695,664 to 697,485
-     - one corner a session, no input drivers; committed in ``views/``
+     - ``write_timing_model``, one corner a session, no input drivers; replaced in release 1.1
+   * - ``swd_top[_shift]_{slow,typ,fast}[_early].lib`` (release 1.1, run six-4)
+     - 1,547,317 to 1,631,196
+     - twelve models: late and early, ``func`` and ``shift``, SS, TT and FF, from the project's own characterization
+       (``timing_models.rst``); committed in ``views/``
 
-The Liberty check (``scripts/check_liberty_budgets.py``) passed all three views. The smallest margins, with the budgets
-counted from the mean clock arrival (clk 315.9 ps at SS)::
-
-   fill_valid group input  fill_addr[9]    setup  -14.6 + budget  510.0 + arrival 315.9 =  811.3 of  915.4 ps, margin  104.1 ps
-   pair_valid group input  pair_ready      setup  143.6 + budget  340.0 + arrival 315.9 =  799.5 of  915.4 ps, margin  115.9 ps
-   pair_valid group output pair_valid[16]  clock to output  771.8 + budget  340.0 = 1111.8 of 1231.3 ps, margin  119.5 ps
-   fill_valid group output fill_ready      clock to output  596.5 + budget  510.0 = 1106.5 of 1231.3 ps, margin  124.8 ps
-   liberty_budgets: PASS, 3 of 3 views within the port budgets
-
-These margins are wider than sign-off's slack on the same ports (``fill_valid`` +29.3 ps at SS), because
-``write_timing_model`` leaves out the 5% on-chip variation and the input drivers.
+Release 1.1's models were built in the working tree from run six-4's final database (``make handoff
+FINAL_RESULTS=...``, six model sessions side by side with two threads each): the six boundary sessions took about 8
+minutes and the six characterization sessions about 17 more, the Liberty writing and its input calibration half a
+minute, and the agreement check 20 seconds for the six comparisons. Run six-4's ``make signoff`` built them again in
+the clean clone (``six4.rst``). The release 1.0 budget check and its case are gone: the agreement check replaces them.
 
 The LEF abstract and the Liberty models are committed in ``views/`` (``make views`` copies them from
 ``build/handoff``), and two ``[[rebuilt]]`` entries in ``signoff/swd.toml`` make sign-off compare them with every

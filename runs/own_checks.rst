@@ -1,6 +1,14 @@
 Scan shift, four-state and SLVT checks
 ======================================
 
+Run six-4 (release 1.1's ``make signoff THREADS=8``, ``six4.rst``) gave the figures below again on a database with
+the same sign-off figures: scan shift 17 of 17 chains (229 s), 0 unknown of 568 four-state samples, 9.1% SLVT, every
+floorplan target, the LEF abstract writer refusing the copy without an M8 strap, and each bad-input test failing as
+it must. Release 1.1 replaces the Liberty budget check with the agreement check, which passed in ``func`` and
+``shift`` at SS, TT and FF (every port within 2 ps above and 15 ps below the flat block's slack), and its bad-input
+test, in which the first release's models fail all six comparisons and the current SS model passes
+(``timing_models.rst``).
+
 Run six-3 (``make signoff THREADS=8`` from a clean clone of b277a90, and ``make own-checks THREADS=4`` again after the
 clone was moved on to b87af36) gave the same figures as run six-2 below, on the same databases: scan shift 17 of 17
 chains (225 s and 240 s), 0 unknown of 568 four-state samples, 9.1% SLVT, every floorplan target, and each bad-input

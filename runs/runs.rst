@@ -13,7 +13,9 @@ Run six-1 is the six-lane design (``six1.rst``): the frozen RTL of commit 314841
 empty build folder, ``THREADS=8`` to the clock tree and 10 from global route on. Its figures at global route count the
 ``scan_en`` paths that exist only in the flow's constraints. Run six-2 is the same on commit 60ca982 (the post-freeze
 fill fix and a fanout limit in the flow's constraints), built stage by stage in the same way. Run six-3 is one
-``make signoff THREADS=8`` from a clean clone of b277a90 (the same RTL and flow), whose databases equal six-2's.
+``make signoff THREADS=8`` from a clean clone of b277a90 (the same RTL and flow), whose databases equal six-2's. Run
+six-4 is the same flow from a clean clone of 3ccafdc, signed off after the clone was moved on to release 1.1's
+b4a2d34, which changed only the hand-off timing models and their checks.
 
 .. list-table::
    :header-rows: 1
@@ -247,6 +249,16 @@ fill fix and a fanout limit in the flow's constraints), built stage by stage in 
    * - six-3 (``six3.rst``)
      - b277a90 (RTL 60ca982)
      - ``make signoff THREADS=8`` from a clean clone: every stage byte-equal to six-2, hand-off views, SIGNOFF PASS
+     - +29.3 (sign-off)
+     - 0
+     - +6.8 (sign-off)
+     - 0
+     - 0
+     - 10,747 (78,583 cells)
+   * - six-4 (``six4.rst``)
+     - 3ccafdc, then b4a2d34 (RTL 60ca982)
+     - ``make gds THREADS=8`` from a clean clone, then release 1.1's ``make signoff THREADS=8``: six-3's routing
+       iterations, LEF abstract and sign-off figures, new timing models, SIGNOFF PASS
      - +29.3 (sign-off)
      - 0
      - +6.8 (sign-off)

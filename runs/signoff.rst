@@ -1,6 +1,24 @@
 Sign-off runs
 =============
 
+Run six-4 and release 1.1: SIGNOFF PASS from a clean clone
+-----------------------------------------------------------
+
+Run six-4 built the flow with ``make gds THREADS=8`` on a fresh clone of 3ccafdc, moved the clone on to b4a2d34
+(release 1.1: the new timing models, their scripts and checks) and ran ``make signoff THREADS=8`` there
+(``six4.rst``)::
+
+   $ make signoff THREADS=8
+   SIGNOFF PASS swd: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+   $ signoff run -j 8 --release -D variant=base --out build/signoff-release signoff/swd.toml
+   SIGNOFF PASS swd: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``rebuilt`` compared the twelve Liberty models and the LEF abstract built in the clone with the committed ones (13 of
+13 items passed). ``lock`` had nothing to compare in the ``make signoff`` run, since that clone had no lock file
+beside it. ``--record`` left ``runs/signoff.csv`` byte-equal: every figure equals six-3's. The release run took 35
+minutes beside the continuous-integration script of b4a2d34; in it ``lock`` passed (2 of 2), ``rebuilt`` 13 of 13
+and ``record`` compared the run's figures with ``runs/signoff.csv`` (20 of 20).
+
 Run six-3 and release 1.0: SIGNOFF PASS from a clean clone
 -----------------------------------------------------------
 
