@@ -366,16 +366,17 @@ What the models carry:
 * Pin limits: ``max_transition`` of 320 ps on every data input (the cells' own limit), 80 ps on the clock pins (the
   range of the tables), and ``max_capacitance`` on each output at the load where its late transition reaches 320 ps.
 * Input capacitance: an input's net can run far into the block (the clock pins' reach the tree's root), and its
-  resistance hides part of its capacitance from the driver. Lumped, the whole of it would give a driver at the top
-  level a longer delay than it has into the block, which delays the clock pins' edges and the data. Each input's capacitance is therefore the lumped load into which the
-  constraints' driver, ``BUFx4_ASAP7_75t_R``, has the delay that it has into the block's net in the flat timing. For
-  a data input that is the delay to the net's first load with that driver, less the delay with an ideal edge of the
-  same transition, mean of rise and fall. For a clock pin it is the rising clock's arrival at the reference register
-  with the driver, less that with an ideal edge, since the clock's edge matters where it reaches the registers; the
-  driver's delay into the lumped load is then counted with the change of the tree's arrival that the load's own
-  transition makes, as the models' tables give it. On run six-4's database the clock pins get 8.4 of their nets' 9.7 fF
-  (``clk``) and 8.4 of 9.5 fF (``hclk``) at SS and 7.4 of 10.2 and 7.0 of 9.7 fF at FF, and the data inputs 0.58 to
-  1.00 of their nets' capacitance. An input that drives no pin, or that the mode holds constant, keeps its net's.
+  resistance hides part of its capacitance from the driver. Lumped, the whole of it would give a driver at the top level
+  a longer delay than it has into the block, which delays the clock pins' edges and the data. Each input's capacitance
+  is therefore the lumped load into which the constraints' driver, ``BUFx4_ASAP7_75t_R``, has the delay that it has into
+  the block's net in the flat timing. For a data input that is the delay to the net's first load with that driver, less
+  the delay with an ideal edge of the same transition, mean of rise and fall. For a clock pin it is the rising clock's
+  arrival at the reference register with the driver, less that with an ideal edge, since the clock's edge matters where
+  it reaches the registers; the driver's delay into the lumped load is then counted with the change of the tree's
+  arrival that the load's own transition makes, as the models' tables give it. On run six-4's database the clock pins
+  get 8.4 of their nets' 9.7 fF (``clk``) and 8.4 of 9.5 fF (``hclk``) at SS and 7.4 of 10.2 and 7.0 of 9.7 fF at FF,
+  and the data inputs 0.58 to 1.00 of their nets' capacitance. An input that drives no pin, or that the mode holds
+  constant, keeps its net's.
 * Guard band: every setup, recovery, hold and removal arc is 2 ps longer and every late delay 2 ps longer, every early
   delay 2 ps shorter, than the characterized figure. Without it the top level read up to 3.1 ps more slack than the
   flat block (hold of ``scan_in[10]`` at TT, an input of 20 fF with 15 ps of wire to its first load), which the lumped

@@ -1,13 +1,13 @@
 Run six-4: release 1.1 from a clean clone
 =========================================
 
-Run six-4 is the flow of release 1.0 rebuilt on a fresh clone with an empty build folder, and release 1.1's
-hand-off views and sign-off on it. The clone was made from commit 3ccafdc (release 1.0's RTL, flow and views) and
-``make gds THREADS=8`` ran from synthesis to the GDS beside the trial runs of the timing-model scripts. The clone was then
-moved on to b4a2d34 (release 1.1: the new model scripts, the agreement check and the committed models), which changes
-none of the flow's inputs, and ``make signoff THREADS=8`` rebuilt the views and signed off; ``make`` found every stage
-up to the final database up to date and only merged the GDS again. Figures from placement on rest on the SRAM's
-typical-only timing model with its 10% derate, so they are estimates.
+Run six-4 is the flow of release 1.0 rebuilt on a fresh clone with an empty build folder, and release 1.1's hand-off
+views and sign-off on it. The clone was made from commit 3ccafdc (release 1.0's RTL, flow and views) and ``make gds
+THREADS=8`` ran from synthesis to the GDS beside the trial runs of the timing-model scripts. The clone was then moved on
+to b4a2d34 (release 1.1: the new model scripts, the agreement check and the committed models), which changes none of the
+flow's inputs, and ``make signoff THREADS=8`` rebuilt the views and signed off; ``make`` found every stage up to the
+final database up to date and only merged the GDS again. Figures from placement on rest on the SRAM's typical-only
+timing model with its 10% derate, so they are estimates.
 
 Result
 ------
@@ -21,10 +21,10 @@ Result
    $ signoff run -j 8 --release -D variant=base --out build/signoff-release signoff/swd.toml
    SIGNOFF PASS swd: 30 passed; not applicable: frozen, antenna, levels, faults
 
-``lock`` was not applicable in the ``make signoff`` run, since the clone had no lock file beside it to compare with;
-one was there for the release run. ``rebuilt`` found the twelve Liberty models and the LEF abstract that the clone built equal to
-the committed ones (13 of 13). ``--record`` left ``runs/signoff.csv`` byte-equal: setup +29.3 ps at SS, hold +6.8 ps
-at FF, 0 routing and DRC violations, LVS pass, 93.5 mW, 78,583 cells, as in six-2 and six-3.
+``lock`` was not applicable in the ``make signoff`` run, since the clone had no lock file beside it to compare with; one
+was there for the release run. ``rebuilt`` found the twelve Liberty models and the LEF abstract that the clone built
+equal to the committed ones (13 of 13). ``--record`` left ``runs/signoff.csv`` byte-equal: setup +29.3 ps at SS, hold
++6.8 ps at FF, 0 routing and DRC violations, LVS pass, 93.5 mW, 78,583 cells, as in six-2 and six-3.
 
 The own checks that ``make signoff`` runs after the sign-off run passed on the same database: scan shift through 17
 of 17 chains (229 s), 0 unknown of 568 four-state samples, 9.1% SLVT, every floorplan target, the Liberty agreement
