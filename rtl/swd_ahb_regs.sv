@@ -58,15 +58,14 @@ module swd_ahb_regs #(
   logic                   irq_q;
 
   // Status as last used
-  logic                   resync_q;
-  logic                   fill_resync_q;       // the next message's fill-error toggle is copied, not compared
+  logic                   resync_q;            // the next message used gives the expected start toggle
+  logic                   event_resync_q;      // the next message's DONE and fill-error toggles are copied, not compared
   logic                   message_busy_q;
   logic                   message_start_q;
   logic                   message_done_q;
   logic                   message_fill_error_q;
   logic                   expected_start_q;
   logic [31:0]            pair_count_q;
-  logic                   core_reset_prev_q;
 
   // Bus state
   logic                   hreadyout_q;
@@ -100,7 +99,7 @@ module swd_ahb_regs #(
   logic                   fill_error_next;
   logic                   core_reset_seen_next;
   logic                   resync_next;
-  logic                   fill_resync_next;
+  logic                   event_resync_next;
   logic                   message_use;
   logic                   message_busy_next;
   logic                   message_start_next;
@@ -165,8 +164,9 @@ module swd_ahb_regs #(
   end
 
   // STATUS
-  // Messages that arrive while a request is pending carry only the pair count and the fill-error
-  // toggle, because their other toggles may predate the request.
+  // Messages that arrive while a request is pending carry only the pair count and the DONE and fill-error
+  // toggles, because their busy bit and start toggle may predate the request. The toggles that the core
+  // sends run on through a core reset, so only hresetn resynchronizes them.
   assign message_use = status_valid_h & ~req_pending_h;
 
   always_comb begin
@@ -179,33 +179,34 @@ module swd_ahb_regs #(
     done_next = done_q & ~(write_q & select_status_q & hwdata[1]);
     fill_error_next = fill_error_q & ~(write_q & select_status_q & hwdata[3]);
     core_reset_seen_next = core_reset_h | (core_reset_seen_q & ~(write_q & select_status_q & hwdata[4]));
-    resync_next = resync_q | (core_reset_h & ~core_reset_prev_q);
-    fill_resync_next = fill_resync_q | (core_reset_h & ~core_reset_prev_q);
-    // Fill errors do not depend on a request, so every message counts for them.
+    resync_next = resync_q;
+    event_resync_next = event_resync_q;
+    // A DONE toggle that flips while a request is pending belongs to the layer that the request started,
+    // since START is taken only while BUSY reads 0, and fill errors do not depend on a request.
     if (status_valid_h) begin
       pair_count_next = status_pair_count_h;
+      message_done_next = status_done_toggle_h;
       message_fill_error_next = status_fill_error_toggle_h;
-      if (fill_resync_q) begin
-        fill_resync_next = core_reset_h & ~core_reset_prev_q;
-      end else begin
+      event_resync_next = 1'b0;
+      if (!event_resync_q) begin
+        done_next = done_next | (status_done_toggle_h ^ message_done_q);
         fill_error_next = fill_error_next | (status_fill_error_toggle_h ^ message_fill_error_q);
       end
     end
     if (message_use) begin
       message_busy_next = status_busy_h;
       message_start_next = status_start_toggle_h;
-      message_done_next = status_done_toggle_h;
+      resync_next = 1'b0;
       if (resync_q) begin
         expected_start_next = status_start_toggle_h;
-        resync_next = core_reset_h & ~core_reset_prev_q;
-      end else begin
-        done_next = done_next | (status_done_toggle_h ^ message_done_q);
       end
     end
   end
 
-  // START raises the pending request at this edge, so it counts as busy at once.
-  assign busy_next = req_pending_h | start_h | resync_next | message_busy_next | (message_start_next ^ expected_start_next);
+  // START raises the pending request at this edge, so it counts as busy at once. The core reset counts as
+  // busy in whichever order it and the core's first message after it cross.
+  assign busy_next = req_pending_h | start_h | core_reset_h | resync_next | message_busy_next |
+                     (message_start_next ^ expected_start_next);
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
@@ -219,14 +220,13 @@ module swd_ahb_regs #(
       core_reset_seen_q <= 1'b0;
       irq_q <= 1'b0;
       resync_q <= 1'b1;
-      fill_resync_q <= 1'b1;
+      event_resync_q <= 1'b1;
       message_busy_q <= 1'b0;
       message_start_q <= 1'b0;
       message_done_q <= 1'b0;
       message_fill_error_q <= 1'b0;
       expected_start_q <= 1'b0;
       pair_count_q <= '0;
-      core_reset_prev_q <= 1'b0;
     end else begin
       irq_en_q <= irq_en_next;
       chunks_q <= chunks_next;
@@ -238,14 +238,13 @@ module swd_ahb_regs #(
       core_reset_seen_q <= core_reset_seen_next;
       irq_q <= done_next & irq_en_next;
       resync_q <= resync_next;
-      fill_resync_q <= fill_resync_next;
+      event_resync_q <= event_resync_next;
       message_busy_q <= message_busy_next;
       message_start_q <= message_start_next;
       message_done_q <= message_done_next;
       message_fill_error_q <= message_fill_error_next;
       expected_start_q <= expected_start_next;
       pair_count_q <= pair_count_next;
-      core_reset_prev_q <= core_reset_h;
     end
   end
 

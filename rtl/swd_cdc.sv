@@ -36,7 +36,7 @@ module swd_cdc #(
   logic [2:0]             core_reset_hold_q;   // stretched, so that hclk sees the shortest core reset
   logic                   hresetn_sync;
   logic                   settings_reset_h;    // both resets, as seen on the hclk side
-  logic                   both_reset;          // both resets, as seen on the clk side
+  logic                   both_reset;          // both resets, as seen on the clk side, for the status sender
   logic                   req_q;
   logic                   req_delay_q;
   logic                   ack_sync_h;
@@ -96,7 +96,8 @@ module swd_cdc #(
   assign req_pending_h = req_q | ack_sync_h;
   assign start_take = start_h & ~req_pending_h;
 
-  // A request in flight and its settings survive hresetn alone.
+  // A request in flight and its settings survive hresetn alone. Only this side decides that both resets are
+  // asserted, and the acknowledge follows the request, so the two sides of the handshake cannot part.
   always_ff @(posedge hclk) begin
     if (settings_reset_h) begin
       req_q <= 1'b0;
@@ -113,13 +114,10 @@ module swd_cdc #(
     end
   end
 
+  // The shadows have no reset: the core may be capturing them when this side sees both resets, since
+  // core_reset_h lags the core reset's end.
   always_ff @(posedge hclk) begin
-    if (settings_reset_h) begin
-      chunks_shadow_q <= '0;
-      passes_shadow_q <= '0;
-      mask_shadow_q <= '0;
-      nz_shadow_q <= '0;
-    end else if (start_take) begin
+    if (start_take) begin
       chunks_shadow_q <= chunks_h;
       passes_shadow_q <= passes_h;
       mask_shadow_q <= mask_h;
@@ -137,11 +135,12 @@ module swd_cdc #(
   assign ack_seen_h = ack_sync_h & ~ack_prev_q;
 
   // SETTINGS ACKNOWLEDGE
-  // The acknowledge is held here rather than in swd_ctrl, so that a core reset alone neither
-  // loses it nor lets the core take the same request twice.
+  // The acknowledge is held here rather than in swd_ctrl, so that a core reset neither loses it nor lets
+  // the core take the same request twice. It has no reset: it falls once the request has fallen, which
+  // clears a value that it powers up with.
   swd_sync u_req_sync (
     .clk   (clk),
-    .rst_n (~both_reset),
+    .rst_n (1'b1),
     .d     (req_q),
     .q     (req_sync)
   );
@@ -149,9 +148,7 @@ module swd_cdc #(
   assign ack_fall = ack_q & ~set_ack & ~req_sync;
 
   always_ff @(posedge clk) begin
-    if (both_reset) begin
-      ack_q <= 1'b0;
-    end else if (set_ack) begin
+    if (set_ack) begin
       ack_q <= 1'b1;
     end else if (!req_sync) begin
       ack_q <= 1'b0;

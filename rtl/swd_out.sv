@@ -123,10 +123,10 @@ module swd_out #(
       end
     end
 
-    // Pair outputs
+    // Pair outputs. The core reset gates pair_last with pair_valid, so that no beat shows in its first cycle.
     assign pair_valid[4*l +: 4] = head[67:64] & {4{rst_n}};
     assign pair_data[64*l +: 64] = head[63:0];
-    assign pair_last[l] = head[68];
+    assign pair_last[l] = head[68] & rst_n;
   end
 
   // PAIR COUNT
