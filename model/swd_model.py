@@ -322,12 +322,26 @@ def fill():
     return case
 
 
+def reset_layers(case, rng):
+    # short layers for a START taken again after a core reset: one beat a chunk, three chunks in all
+    for chunks in (1, 2, 3):
+        bitmaps = per_lane(ALL_LANES, lambda lane: sparse_chunks(rng, chunks, 1, 4))
+        add_layer(case, rng, chunks, 3 // chunks, ALL_LANES, bitmaps)
+    # a layer that completes just before a core reset, and a long one under which a beat is dropped
+    add_layer(case, rng, 7, 2, ALL_LANES, per_lane(ALL_LANES, lambda lane: bernoulli_chunks(rng, 7, 0.25)))
+    add_layer(case, rng, 64, 8, ALL_LANES, per_lane(ALL_LANES, lambda lane: bernoulli_chunks(rng, 64, 0.25)))
+    # one chunk a pass with one to four set bits, so that every beat ends its pass and has pairs
+    add_layer(case, rng, 1, 100, ALL_LANES, per_lane(ALL_LANES, lambda lane: sparse_chunks(rng, 1, 1, 4)))
+
+
 def core_reset():
     case = Case("core_reset")
     rng = random.Random(0x5D06)
     add_layer(case, rng, 24, 4, ALL_LANES, per_lane(ALL_LANES, lambda lane: bernoulli_chunks(rng, 24, 0.25)))
     add_layer(case, rng, 16, 2, ALL_LANES, per_lane(ALL_LANES, lambda lane: bernoulli_chunks(rng, 16, 0.25)))
     add_layer(case, rng, 4, 1, ALL_LANES, per_lane(ALL_LANES, lambda lane: bernoulli_chunks(rng, 4, 0.30)))
+    # the reset tests that follow in the same run
+    reset_layers(case, rng)
     return case
 
 

@@ -137,7 +137,10 @@ class ModelRules(unittest.TestCase):
                         run = simulate(layer, pair_ready=random_ready(index * 7 + int(low * 10), low))
                         check_run(layer, run)
                         self.assertLessEqual(run.max_queue, 4)
-                        if layer.mask:
+                        # A lane with three beats or fewer in the whole layer may never meet enough low cycles to
+                        # fill its queue, so such short layers are not held to it.
+                        longest = max(len(run.lane_beats(lane)) for lane in range(LANES))
+                        if layer.mask and longest > 3:
                             self.assertGreater(run.room_low, 0)
 
     def test_ready_held_high_keeps_room(self):

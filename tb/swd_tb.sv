@@ -642,14 +642,15 @@ module swd_tb;
 
   // CORE RESET OUTPUTS
   // The core reset starts at the second or third clk edge after rst_n falls and ends at the fourth after it
-  // rises. act_ready, fill_ready and pair_valid are low from its start to its end, and pair_last from the edge
-  // after its start. Without test_mode they change only at a rising edge of clk, which is checked below.
+  // rises. act_ready, fill_ready, pair_valid and pair_last are low from its start to its end, so no lane shows a
+  // beat in reset. Without test_mode they change only at a rising edge of clk, which is checked below. A pulse
+  // shorter than a clk period rises before the core reset starts.
   function automatic bit core_reset_held(longint last);
     if (reset_bypassed)
       return !rst_n;
     else if (!rst_n)
       return last >= reset_fall_edge + 2;
-    return reset_rise_edge >= 0 && last < reset_rise_edge + 3;
+    return reset_rise_edge >= 0 && last >= reset_fall_edge + 2 && last < reset_rise_edge + 3;
   endfunction
 
   function automatic void check_core_reset_outputs();
@@ -664,8 +665,8 @@ module swd_tb;
         fail("fill_ready high in core reset");
       if (pair_valid !== '0)
         fail($sformatf("pair_valid %h in core reset", pair_valid));
-      if ((rst_n || last >= reset_fall_edge + (reset_bypassed ? 0 : 3)) && pair_last !== '0)
-        fail($sformatf("pair_last %b after the first edge in core reset", pair_last));
+      if (pair_last !== '0)
+        fail($sformatf("pair_last %b in core reset", pair_last));
     end
     else if (!reset_bypassed && !rst_n && last == reset_fall_edge) begin
       if (act_idle_ready && !act_ready)
@@ -906,6 +907,7 @@ module swd_tb;
   localparam int AHB_START_WITH_BOTH_RESETS = 6;
 
   int          ahb_kind = AHB_TRANSFER;
+  real         core_reset_lead = HCLK_PERIOD / 2.0;   // rst_n before the edge that completes a START, at most half
   bit          ahb_write = 1'b0;
   logic [11:0] ahb_target = '0;
   logic [31:0] ahb_wdata = '0;
@@ -975,7 +977,7 @@ module swd_tb;
         if (list_write[in_data])
           hwdata = list_data[in_data];
         if (ready) begin
-          // With core_reset_at_end, rst_n falls between the hclk edge before and the one completing the write
+          // With core_reset_at_end, rst_n falls core_reset_lead before the hclk edge completing the write
           list_rdata[in_data] = hrdata;
           list_error[in_data] = hresp;
           if (hresp && !error_first)
@@ -986,9 +988,18 @@ module swd_tb;
             fail($sformatf("%s of %s took %0d wait states, expected %s", list_write[in_data] ? "write" : "read",
                            register_name(list_address[in_data]), plain_waits,
                            list_waits[in_data] >= 0 ? $sformatf("%0d", list_waits[in_data]) : "at most 1"));
-          if (in_data == 0 && core_reset_at_end) begin
+          if (in_data == 0 && core_reset_at_end && core_reset_lead >= HCLK_PERIOD / 2.0) begin
             rst_n = 1'b0;
             reset_seen_clear = 1'b0;
+          end
+          else if (in_data == 0 && core_reset_at_end) begin
+            fork
+              begin
+                #(HCLK_PERIOD / 2.0 - core_reset_lead);
+                rst_n = 1'b0;
+                reset_seen_clear = 1'b0;
+              end
+            join_none
           end
           if (in_data == 0 && reset_offset == 0) begin
             hresetn = 1'b0;
@@ -1776,9 +1787,9 @@ module swd_tb;
     monitor_abort(why);
     if (test_mode) begin
       #0.01;
-      if (act_ready || fill_ready || pair_valid != '0)
-        fail($sformatf("act_ready %b, fill_ready %b, pair_valid %h did not fall at once with rst_n and test_mode set",
-                       act_ready, fill_ready, pair_valid));
+      if (act_ready || fill_ready || pair_valid != '0 || pair_last != '0)
+        fail($sformatf("act_ready %b, fill_ready %b, pair_valid %h, pair_last %b did not fall at once with rst_n and %s",
+                       act_ready, fill_ready, pair_valid, pair_last, "test_mode set"));
     end
     else begin
       repeat (3) @(posedge clk);
@@ -2716,6 +2727,329 @@ module swd_tb;
       fail($sformatf("act_ready %b, fill_ready %b after test_mode fell, expected both high", act_ready, fill_ready));
   endtask
 
+  // RESET EVENTS AND RACES
+  // They follow the core reset test in its run, on the case's layers from rb: rb to rb + 2 at C = 1 to 3, rb + 3 at
+  // C = 7 and P = 2, rb + 4 at C = 64 and P = 8, and rb + 5 at C = 1 and P = 100 with one to four set bits in every
+  // lane's chunk.
+  localparam int DROPPED_BEAT = MAX_FILLS - 1;
+  int            rb = 3;
+
+  realtime hclk_rise_time = 0.0;
+
+  always @(posedge hclk)
+    hclk_rise_time = $realtime;
+
+  // Offers a layer's chunks again from its first one; called between edges.
+  task automatic restart_acts(int layer);
+    act_pending = 1'b0;
+    act_gap = 0;
+    act_index = layer_field(layer, FIRST_CHUNK);
+    act_limit = layer_end_chunk(layer);
+  endtask
+
+  // Sends one beat to bank 6 word 0, which no lane owns, and returns at the edge that takes it.
+  task automatic drop_beat();
+    longint accepted;
+    fills[DROPPED_BEAT] = {1'b0, 11'h600, {8{16'hD0D0}}};
+    fill_send(DROPPED_BEAT, 1);
+    accepted = fill_accepted;
+    while (fill_accepted == accepted)
+      @(posedge clk);
+  endtask
+
+  // After a core reset: CORE_RESET_SEEN is set, CORE_RESET falls, BUSY falls within the poll limit, DONE and
+  // FILL_ERROR read as expected and irq follows DONE and IRQ_EN. All three flags are then cleared.
+  task automatic status_after_reset(bit done, bit fill_error, string why);
+    logic [31:0] status;
+    logic [31:0] control;
+    wait_status(CORE_RESET_SEEN, 1'b1, 40, status);
+    wait_status(CORE_RESET, 1'b0, 40, status);
+    wait_status(BUSY, 1'b0, 300, status);
+    if (status[BUSY])
+      fail($sformatf("%s: BUSY still 1 (STATUS %h)", why, status));
+    if (status[DONE] != done || status[FILL_ERROR] != fill_error || !status[CORE_RESET_SEEN])
+      fail($sformatf("%s: STATUS %h, expected DONE %0d, FILL_ERROR %0d and CORE_RESET_SEEN 1", why, status, done,
+                     fill_error));
+    reg_read(CTRL, control);
+    @(negedge hclk);
+    if (irq != (status[DONE] && control[1]))
+      fail($sformatf("%s: irq %b with DONE %b and IRQ_EN %b", why, irq, status[DONE], control[1]));
+    reg_write(STATUS, (32'h1 << DONE) | (32'h1 << FILL_ERROR));
+    reserved_since_clear = 0;
+    clear_reset_seen();
+    reg_check(STATUS, 32'h0, {why, ", once DONE, FILL_ERROR and CORE_RESET_SEEN are cleared"});
+  endtask
+
+  // A completed layer's DONE and a dropped beat's FILL_ERROR survive a core reset that comes while their status
+  // message crosses, and a START written just before the AHB side sees the core reset is taken once after it.
+  task automatic test_reset_done();
+    logic [31:0] status;
+    longint      release_edge;
+    int          low;
+
+    if (layer_total < rb + 6) begin
+      fail("core reset case needs the six layers of the reset tests");
+      return;
+    end
+
+    // START completing half a clk period after rst_n falls, which is held low for 20 cycles, at C = 1 to 3
+    for (int layer = rb; layer < rb + 3; layer++) begin
+      fill_send(layer_field(layer, FIRST_FILL), layer_field(layer, FILL_BEATS));
+      wait_fill_idle(2000);
+      wait_fill_written(2000, "before the START with rst_n");
+      wait_status(BUSY, 1'b0, 200, status);
+      check_no_reads("with no layer running");
+      write_settings(layer);
+      arm_layer(layer);
+      busy_to_done = 1'b1;
+      core_reset_lead = half_period;
+      ahb_call(AHB_START_WITH_CORE_RESET, 1'b0, 12'h0, 32'h0, 0, -1);
+      core_reset_lead = HCLK_PERIOD / 2.0;
+      if (ahb_error)
+        fail($sformatf("layer %0d: START completing half a clk period after rst_n fell got ERROR", layer));
+      wait_clk(19);
+      core_reset_release(release_edge, 0.4);
+      restart_acts(layer);
+      $display("START %0.3f ns after rst_n's fall, C = %0d: the core takes it after the release", half_period,
+               layer_field(layer, 0));
+      wait_beats_left(0, 5000);
+      wait_irq(400);
+      if (!irq) begin
+        reg_read(STATUS, status);
+        fail($sformatf("layer %0d of the START taken through the core reset: no DONE (STATUS %h)", layer, status));
+        swd_sram_log_pkg::reads.delete();
+        reg_write(STATUS, 32'h1 << DONE);
+        armed_layer = -1;
+        busy_to_done = 1'b0;
+        clear_reset_seen();
+        continue;
+      end
+      finish_layer(layer, 0);
+      if (busy_to_done)
+        fail($sformatf("layer %0d: DONE of the START taken through the core reset was never read", layer));
+      busy_to_done = 1'b0;
+      reg_read(STATUS, status);
+      if (status != 32'h10)
+        fail($sformatf("STATUS %h after layer %0d's DONE was cleared, expected CORE_RESET_SEEN alone", status, layer));
+      clear_reset_seen();
+    end
+
+    // rst_n falling 1 to 12 cycles after the edge that takes a layer's last pair, held for 3 to 40 cycles
+    restart_acts(rb + 3);
+    for (int k = 1; k <= 12; k++) begin
+      prepare_layer(rb + 3, k == 1, 1'b1);
+      start_layer(rb + 3);
+      wait_beats_left(0, 20000);
+      repeat (k - 1) @(posedge clk);
+      core_reset_assert($sformatf("rst_n %0d cycles after the last pair", k), 0.3);
+      restart_acts(rb + (k < 12 ? 3 : 4));
+      low = 3 + (7 * k) % 38;
+      wait_clk(low - 3);
+      core_reset_release(release_edge, 0.6);
+      status_after_reset(1'b1, 1'b0, $sformatf("rst_n %0d cycles after layer %0d's last pair, low %0d cycles", k,
+                                               rb + 3, low));
+    end
+
+    // rst_n falling 7 to 15 cycles after a beat to a word of no lane is taken under lane traffic
+    for (int k = 7; k <= 15; k++) begin
+      prepare_layer(rb + 4, k == 7, 1'b1);
+      start_layer(rb + 4);
+      wait_beats_left(layer_field(rb + 4, LAYER_BEATS) - 200 - 40 * k, 20000);
+      drop_beat();
+      repeat (k - 1) @(posedge clk);
+      core_reset_assert($sformatf("rst_n %0d cycles after a dropped beat", k), 0.3);
+      restart_acts(rb + 4);
+      wait_clk(10);
+      core_reset_release(release_edge, 0.6);
+      status_after_reset(1'b0, 1'b1, $sformatf("rst_n %0d cycles after a beat dropped under layer %0d", k, rb + 4));
+    end
+
+    // The banks still hold layer rb + 4
+    prepare_layer(rb + 4, 1'b0, 1'b1);
+    start_layer(rb + 4);
+    finish_layer(rb + 4, 0);
+  endtask
+
+  // rst_n pulses shorter than a clk period, at hclk phases through the period, with and without a status
+  // message crossing: BUSY falls once the AHB side has seen the core reset and the core's status, whichever
+  // crosses first.
+  task automatic test_reset_pulse();
+    real         widths [3] = '{0.482, 0.2, 0.85};
+    real         offset;
+    real         phase;
+    bit          in_flight;
+    logic [31:0] status;
+
+    if (layer_total < rb + 6) begin
+      fail("core reset case needs the six layers of the reset tests");
+      return;
+    end
+    for (int step = 0; step < 24; step++) begin
+      in_flight = step % 2 == 0;
+      if (in_flight) begin
+        drop_beat();
+        wait_clk(14 + step % 7);
+      end
+      else
+        wait_clk(30 + step);
+      @(posedge clk);
+      offset = 0.001 * (1 + 2 * ((97 * step) % 470));
+      #(offset);
+      phase = $realtime - hclk_rise_time;
+      rst_n = 1'b0;
+      reset_seen_clear = 1'b0;
+      #(widths[step % 3]);
+      rst_n = 1'b1;
+      $display("rst_n pulse of %0.3f ns at %0.3f ns, %0.3f ns after an hclk edge, %s", widths[step % 3],
+               $realtime - widths[step % 3], phase, in_flight ? "a FILL_ERROR message crossing" : "no message");
+      wait_clk(6);
+      status_after_reset(1'b0, in_flight, $sformatf("rst_n pulse %0d of %0.3f ns, %0.3f ns after an hclk edge", step,
+                                                    widths[step % 3], phase));
+    end
+
+    // A layer runs after the pulses
+    restart_acts(rb + 0);
+    prepare_layer(rb + 0, 1'b1, 1'b1);
+    start_layer(rb + 0);
+    finish_layer(rb + 0, 0);
+  endtask
+
+  // rst_n for two clk periods and hresetn for one hclk cycle about 2 ns later, soon after a START of a layer with
+  // no lane: the request is taken at most once, and BUSY falls after both releases.
+  task automatic test_reset_overlap();
+    logic [31:0] status;
+    longint      start_edge;
+    int          base;
+
+    if (layer_total < rb + 6) begin
+      fail("core reset case needs the six layers of the reset tests");
+      return;
+    end
+    base = 0;
+    for (int step = 0; step < 10; step++) begin
+      wait_status(BUSY, 1'b0, 300, status);
+      reg_write(CHUNKS, 32'd1);
+      reg_write(PASSES, 32'd1);
+      reg_write(LANE_MASK, 32'd0);
+      arm_empty(0);
+      act_pending = 1'b0;
+      act_index = base;
+      act_limit = base + 1;
+      wait_chunks(base + 1, 200);
+      reg_write_waits(CTRL, 32'h3, 0);
+      start_edge = swd_sram_log_pkg::cycle;
+      repeat (step) @(posedge clk);
+      @(posedge clk);
+      #0.283;
+      rst_n = 1'b0;
+      reset_seen_clear = 1'b0;
+      monitor_abort($sformatf("rst_n %0d cycles after a START", swd_sram_log_pkg::cycle - start_edge));
+      fork
+        begin
+          #(4.0 * half_period);
+          rst_n = 1'b1;
+        end
+        begin
+          #2.0;
+          @(negedge hclk);
+          hresetn = 1'b0;
+          @(negedge hclk);
+          hresetn = 1'b1;
+        end
+      join
+      $display("rst_n for two clk periods from %0d cycles after a START, hresetn for one hclk cycle 2 ns later", step);
+      wait_clk(6);
+      act_limit = act_index + 2;
+      base = act_limit;
+      wait_status(CORE_RESET, 1'b0, 40, status);
+      wait_status(BUSY, 1'b0, 300, status);
+      if (status[BUSY])
+        fail($sformatf("overlap %0d: BUSY still 1 after both resets (STATUS %h)", step, status));
+      wait_clk(100);
+      reg_read(STATUS, status);
+      if (status[BUSY])
+        fail($sformatf("overlap %0d: BUSY 1 again after both resets (STATUS %h)", step, status));
+      reg_write(STATUS, 32'h1 << DONE);
+      clear_reset_seen();
+      reg_check(STATUS, 32'h0, $sformatf("overlap %0d, DONE and CORE_RESET_SEEN cleared", step));
+
+      // The request is not taken again: with the core idle, a new START takes one of the chunks offered
+      reg_write(LANE_MASK, 32'd0);
+      reg_write_waits(CTRL, 32'h3, 0);
+      wait_irq(400);
+      reg_write(STATUS, 32'h1 << DONE);
+      reg_check(STATUS, 32'h0, $sformatf("overlap %0d, a layer with no lane after both resets", step));
+      armed_layer = -1;
+      base = act_index + 4;
+    end
+
+    // A layer with every lane runs after the overlaps, from a window cleared by a core reset
+    core_reset_assert("rst_n before the last layer", 0.25);
+    wait_clk(5);
+    restart_acts(rb + 0);
+    core_reset_release(start_edge, 0.25);
+    status_after_reset(1'b0, 1'b0, "rst_n before the last layer");
+    prepare_layer(rb + 0, 1'b1, 1'b1);
+    start_layer(rb + 0);
+    finish_layer(rb + 0, 0);
+  endtask
+
+  // rst_n in the middle of a layer whose every beat ends its pass and has pairs: pair_last must never show
+  // without pair_valid, at any edge, in reset or out of it.
+  bit last_needs_pairs = 1'b0;
+
+  always @(negedge clk) begin
+    if (last_needs_pairs)
+      for (int lane = 0; lane < LANES; lane++)
+        if (pair_last[lane] && pair_valid[4*lane +: 4] == 4'b0)
+          fail($sformatf("lane %0d shows pair_last without pairs, a beat that layer %0d never sends", lane,
+                         rb + 5));
+  end
+
+  task automatic test_reset_last();
+    real    offsets [6] = '{0.03, 0.27, 0.46, 0.58, 0.81, 0.97};
+    longint release_edge;
+
+    if (layer_total < rb + 6) begin
+      fail("core reset case needs the six layers of the reset tests");
+      return;
+    end
+    last_needs_pairs = 1'b1;
+    restart_acts(rb + 5);
+    for (int step = 0; step < 6; step++) begin
+      prepare_layer(rb + 5, step == 0, 1'b1);
+      ready_mode = step % 2 == 0 ? READY_HIGH : READY_RANDOM;
+      start_layer(rb + 5);
+      wait_beats_left(layer_field(rb + 5, LAYER_BEATS) - 60 - 30 * step, 20000);
+      core_reset_assert($sformatf("rst_n at %0.2f of the clk period in layer %0d", offsets[step], rb + 5),
+                        offsets[step]);
+      restart_acts(rb + 5);
+      ready_mode = READY_HIGH;
+      wait_clk(5);
+      core_reset_release(release_edge, 0.45);
+      status_after_reset(1'b0, 1'b0, $sformatf("rst_n at %0.2f of the clk period in layer %0d", offsets[step],
+                                               rb + 5));
+    end
+    prepare_layer(rb + 5, 1'b0, 1'b1);
+    start_layer(rb + 5);
+    finish_layer(rb + 5, 0);
+    last_needs_pairs = 1'b0;
+  endtask
+
+  // The reset tests run in a process of their own, since the simulator inlines every task into the process that
+  // calls it, and one process holding all tests compiles too slowly.
+  bit reset_test_go = 1'b0;
+  bit reset_test_end = 1'b0;
+
+  initial begin : reset_tests
+    wait (reset_test_go);
+    test_reset_done();
+    test_reset_last();
+    test_reset_pulse();
+    test_reset_overlap();
+    reset_test_end = 1'b1;
+  end
+
   // MAIN
   initial begin : main
     logic [31:0] status;
@@ -2767,7 +3101,11 @@ module swd_tb;
       "mask": test_mask();
       "contention": test_contention();
       "fill": test_fill();
-      "core_reset": test_core_reset();
+      "core_reset": begin
+        test_core_reset();
+        reset_test_go = 1'b1;
+        wait (reset_test_end);
+      end
       "ahb_reset": test_fabric_reset();
       "regs": test_registers();
       "powerup": test_power_up();
