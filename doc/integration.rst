@@ -139,13 +139,13 @@ Both resets are active low, and every register resets synchronously, so both clo
 asserted.
 
 * At power-up, ``rst_n`` and ``hresetn`` must be asserted together for at least eight cycles of the slower clock, with
-  both clocks running. The settings handshake is cleared only while both resets are seen together. After that the two
-  may be released in either order.
+  both clocks running. The settings handshake is cleared only while the AHB side sees both resets together. After
+  that the two may be released in either order.
 * ``hresetn`` must be asserted and released on an ``hclk`` edge, as AMBA requires. The AHB slave takes it directly and
   serves the first transfer after its release.
 * ``rst_n`` may change at any time. The core reset behind its synchronizer starts at the second or third ``clk`` edge
-  after ``rst_n`` falls and ends at the fourth ``clk`` edge after it rises. ``act_ready``, ``fill_ready`` and
-  ``pair_valid`` are low while the core is in reset, so no port takes a transfer then.
+  after ``rst_n`` falls and ends at the fourth ``clk`` edge after it rises. ``act_ready``, ``fill_ready``,
+  ``pair_valid`` and ``pair_last`` are low while the core is in reset, so no port takes a transfer then.
 * Each reset may also be asserted alone. ``rst_n`` alone empties the window, the lanes and the output queues and drops a
   fill beat not yet written, keeps the SRAM contents, and shows CORE_RESET on the AHB side. ``hresetn`` alone resets the
   registers and lets a running layer finish. The interface document gives both cases in full.
@@ -360,7 +360,8 @@ What the models carry:
 * Outputs: clock-to-output delay and output transition as tables over the clock pin's transition and the load (1 to
   64 fF).
 * Combinational arcs: in ``shift``, ``test_mode`` takes ``rst_n`` around its synchronizer to the core reset, which
-  holds ``act_ready``, ``fill_ready`` and ``pair_valid`` low, so ``rst_n`` reaches those outputs without a register.
+  holds ``act_ready``, ``fill_ready``, ``pair_valid`` and ``pair_last`` low, so ``rst_n`` reaches those outputs without
+  a register.
   The ``shift`` models carry these arcs as delay and transition tables over the input's transition and the load; the
   same outputs' clock-to-output arcs come from their register paths alone.
 * Pin limits: ``max_transition`` of 320 ps on every data input (the cells' own limit), 80 ps on the clock pins (the

@@ -103,9 +103,9 @@ Ports
      - ``clk``, ``hclk``
      - Scan chains 0 to 15 on ``clk``, chain 16 on ``hclk``. Stitched by the flow, tied low in the RTL
 
-Inputs are sampled on the rising edge. Outputs come from registers, except ``act_ready``, ``fill_ready`` and
-``pair_valid``, which are also gated by the synchronized core reset. No output on ``clk`` depends on an input of the same
-cycle, so the MAC array, the activation buffer and the DMA can drive their valid and ready freely.
+Inputs are sampled on the rising edge. Outputs come from registers, except ``act_ready``, ``fill_ready``, ``pair_valid``
+and ``pair_last``, which are also gated by the synchronized core reset. No output on ``clk`` depends on an input of the
+same cycle, so the MAC array, the activation buffer and the DMA can drive their valid and ready freely.
 
 Weight formats
 --------------
@@ -129,8 +129,9 @@ selects no pair (a chunk with no set bit) sends no beat, except on the final chu
 beat that has ``pair_last`` set, with or without valid pairs.
 
 Every lane with a beat shows it at the same time. At a rising edge with ``pair_ready`` high, every shown beat is taken.
-With ``pair_ready`` low, nothing is taken and the outputs hold. A lane's beats leave in order. Beats of different lanes
-are independent, so the MAC array must not assume that lanes stay in step.
+With ``pair_ready`` low, nothing is taken and every shown beat holds. A lane that shows no beat can start showing one. A
+lane's beats leave in order. Beats of different lanes are independent, so the MAC array must not assume that lanes stay
+in step.
 
 Activation port
 ---------------
@@ -246,7 +247,8 @@ unmapped addresses return zero, and writes to them or to read-only fields are ig
      - 4
      - W1C
      - 0
-     - CORE_RESET_SEEN: the core has been reset since this bit was last cleared
+     - CORE_RESET_SEEN: the core has been reset since this bit was last cleared. Its value after power-up is free. It
+       stays set while CORE_RESET reads 1
    * - 0x008
      - CHUNKS
      - 9:0
@@ -270,7 +272,7 @@ unmapped addresses return zero, and writes to them or to read-only fields are ig
      - 31:0
      - RO
      - 0
-     - Pairs sent in the current or last layer. Exact once DONE is set
+     - Pairs sent in the current or last layer. Exact once DONE is set. A core reset sets it to 0
    * - 0x018
      - CONFIG
      - 3:0, 7:4
@@ -283,6 +285,8 @@ unmapped addresses return zero, and writes to them or to read-only fields are ig
      - RW
      - 0
      - Nonzeros per pass N of lane l (0 to 5), 0 to 2,048. The offsets of lanes 6 and 7 (0x038, 0x03C) are unmapped
+
+Bits above a field are ignored, and the checks below apply to the field's value.
 
 Errors:
 
@@ -331,9 +335,10 @@ Resets
 ------
 
 At power-up both resets must be asserted together for at least eight cycles of the slower clock. The settings request
-and its acknowledge have no reset of their own: they are cleared only while both resets are seen together (the core
-reset takes three ``clk`` edges to reach the ``hclk`` side's synchronizer, and that synchronizer three ``hclk`` edges
-more), so a request flop that powers up set is cleared before either reset ends, and the core stays idle until START.
+has no reset of its own: the AHB side clears it while it sees both resets together (the core reset takes three ``clk``
+edges to reach the ``hclk`` side's synchronizer, and that synchronizer three ``hclk`` edges more). The acknowledge has
+no reset either and falls once the request has, so request and acknowledge flops that power up set are cleared while
+the core is in reset, and the core stays idle until START.
 
 ``rst_n`` is asynchronous. The core reset that it gives starts and ends on a ``clk`` edge (the reset synchronizer is
 followed by two retiming flops): it starts at the second or third ``clk`` edge after ``rst_n`` falls and ends at the
@@ -344,19 +349,22 @@ written before then. SRAM contents are undefined at power-up and must be filled 
 
 ``rst_n`` alone:
 
-* ``act_ready``, ``fill_ready`` and ``pair_valid`` fall when the core reset starts, and stay low until the first cycle
-  after it ends. A transfer whose valid and ready were both high at an edge before that is taken and then dropped by
-  the reset. ``pair_last`` is low from the first edge in reset.
+* ``act_ready``, ``fill_ready``, ``pair_valid`` and ``pair_last`` fall when the core reset starts, and stay low until
+  the first cycle after it ends, so no lane shows a beat in reset. A transfer whose valid and ready were both high at an
+  edge before that is taken and then dropped by the reset.
 * Lanes, window, banks, fill and output queues return to idle. The window's chunks, the beats in the output queues and the
   running layer are dropped. SRAM contents are kept, but a fill beat that was accepted and not yet written is lost.
   Lane reads come first, so under lane traffic a beat can wait many cycles.
 * The AHB side shows CORE_RESET = 1 and sets CORE_RESET_SEEN. START written then gets an ERROR. A START request that the
   core had not acknowledged when the reset came is taken again after the release.
-* BUSY reads 1 from the moment the AHB side sees the core reset, and the core sends its status after every release,
-  so BUSY falls after the release once no request is pending and no layer runs. A status message that the core sent
-  before the reset and that arrives during it is used, since it tells the core's state when it was sent. A START
-  request pending at the reset keeps BUSY at 1 through the reset and until the layer that it starts has completed, so
-  settings cannot change while the core captures them.
+* BUSY reads 1 while CORE_RESET reads 1, so it never falls before CORE_RESET does. The core sends its status after
+  every release, so BUSY falls once CORE_RESET has fallen, no request is pending and no layer runs. A status message
+  that the core sent before the reset and that arrives during or after it is used, since it tells the core's state
+  when it was sent. A START request pending at the reset keeps BUSY at 1 through the reset and until the layer that it
+  starts has completed, so settings cannot change while the core captures them.
+* Status messages count across a core reset alone like any others: a layer that completed, or a fill beat that was
+  dropped, before the core reset started sets DONE or FILL_ERROR once, whether its message crosses before, during or
+  after the reset. PAIR_COUNT reads 0 once the core's status after the release has arrived.
 
 ``hresetn`` alone:
 
@@ -365,4 +373,8 @@ written before then. SRAM contents are undefined at power-up and must be filled 
 * A running layer finishes with the settings it captured, and its pairs are unaffected. A START request in flight is
   kept and completes.
 * BUSY reads 1 after the release until the core's status arrives, which the core sends again after every ``hresetn``.
-  A layer that completed during the reset does not set DONE, so it raises no ``irq``.
+* A layer that completes, or a fill beat that is dropped, from the time that the last status message taken before
+  ``hresetn`` left the core until the second ``clk`` edge after the release (the third, when the first stage of the
+  core's ``hresetn`` synchronizer goes metastable) sets neither DONE nor FILL_ERROR, so it raises no ``irq``. The core's
+  first message after the release carries it, and that message only resynchronizes the AHB side's toggles. A layer
+  that completes later sets DONE, also when its START was in flight through the reset.

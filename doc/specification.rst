@@ -43,9 +43,12 @@ The first freeze (7d0c68c) was made at eight lanes and was followed by two such 
      - NZ3 was already dropped as a missing bank, but beats to BM1 words 128 to 255 were written into SRAM words that no
        lane reads. A load addressed for eight lanes would then pass without a sign
 
-One change followed the freeze, with its reason in its commit (60ca982): a beat to a word of a lane that is not built
-no longer enters its bank's write queue, and the fill port's ready flag judges such a beat by the same table. The
-``fill`` bench run had found BM1 word 0x80 written although the beat was flagged.
+Two changes followed the freeze, each with its reason in its commit. In 60ca982 a beat to a word of a lane that is not
+built no longer enters its bank's write queue, and the fill port's ready flag judges such a beat by the same table. The
+``fill`` bench run had found BM1 word 0x80 written although the beat was flagged. In ac35bc2 the status and settings
+crossings handle the resets as Clocks, resets and crossings gives them, and ``pair_last`` falls with ``pair_valid`` in
+reset: DONE and FILL_ERROR had been lost across a core reset, BUSY could stay at 1 for good after a short ``rst_n``
+pulse or a brief overlap of the two resets, and a lane showed a beat in the first cycle of a core reset.
 
 The first two changes of the freeze leave the behaviour at the ports as it was. The window's clock now also runs while a slot is free
 and no chunk is offered, which costs a little clock power.
@@ -366,14 +369,14 @@ register tree.
 
 ``rst_n`` goes through a two-stage synchronizer with asynchronous assert and synchronous release, followed by two
 ordinary ``clk`` flops, and the whole is bypassed by ``test_mode``. The synchronizer's output falls between edges when
-``rst_n`` falls, and a synchronous reset that saw that fall at different times in different registers could load a
-fill beat's write enable but not its address, and write the beat to the wrong SRAM word. The two flops behind it (the
-first may go metastable, the second resolves it) make the core reset start and end on a ``clk`` edge. Only the second
-flop's output resets the core registers (synchronously, since ASAP7's scan flops have no asynchronous reset), forces
-the clock gates open and gates ``act_ready``, ``fill_ready`` and ``pair_valid``, which fall at the second or third
-``clk`` edge after ``rst_n`` falls. The core reset ends at the fourth ``clk`` edge after ``rst_n`` rises. ``hresetn`` is released
-on an ``hclk`` edge by the SoC, so the AHB slave uses it directly as a synchronous reset and serves the first transfer
-after its release. A synchronized copy of each domain's reset goes to the other.
+``rst_n`` falls, and a synchronous reset that saw that fall at different times in different registers could load a fill
+beat's write enable but not its address, and write the beat to the wrong SRAM word. The two flops behind it (the first
+may go metastable, the second resolves it) make the core reset start and end on a ``clk`` edge. Only the second flop's
+output resets the core registers (synchronously, since ASAP7's scan flops have no asynchronous reset), forces the clock
+gates open and gates ``act_ready``, ``fill_ready``, ``pair_valid`` and ``pair_last``, which fall at the second or third
+``clk`` edge after ``rst_n`` falls. The core reset ends at the fourth ``clk`` edge after ``rst_n`` rises. ``hresetn`` is
+released on an ``hclk`` edge by the SoC, so the AHB slave uses it directly as a synchronous reset and serves the first
+transfer after its release. A synchronized copy of each domain's reset goes to the other.
 
 .. list-table::
    :header-rows: 1
@@ -386,11 +389,14 @@ after its release. A synchronized copy of each domain's reset goes to the other.
      - Four-phase request and acknowledge
      - Settings are held in shadow registers from START to the acknowledge, and the core captures them when its
        synchronized request rises. A request in flight survives ``hresetn``, and is cleared only by its acknowledge or
-       by both resets together
+       when the ``hclk`` side sees both resets together. That side alone decides it: the acknowledge has no reset and
+       falls once the request has, and the shadows have no reset, so the core never takes a request twice or captures
+       settings as they clear
    * - Status and pair count, ``clk`` to ``hclk``
      - Four-phase request and acknowledge
-     - The core sends busy, a DONE toggle, the fill-error toggle and the pair count whenever they change and after each
-       ``hresetn``. The AHB side raises DONE on a changed toggle, except in the first message after ``hresetn``
+     - The core sends busy, its start, DONE and fill-error toggles and the pair count whenever they change and after
+       the release of either reset. The AHB side raises DONE or FILL_ERROR on a changed toggle, except in the first
+       message after ``hresetn``
    * - ``rst_n`` to ``hclk``, ``hresetn`` to ``clk``
      - Two-stage synchronizer
      - Reset state for CORE_RESET and for the status resend
@@ -405,17 +411,22 @@ Status on the AHB side
 The AHB side keeps the values of the last status message it used. Each message carries busy, a start toggle that the
 core flips when it captures a layer, a DONE toggle that it flips when a layer completes, a fill-error toggle, and the
 pair count. The fill-error toggle flips at most once between two messages, when at least one beat was dropped in
-between, since two flips would cancel.
+between, since two flips would cancel. The toggles sent follow the flips of the core's own, which restart at the core
+reset, so they run on through a core reset alone and are cleared only while the ``clk`` side sees both resets.
 
 * The expected start toggle flips when the acknowledge of a START request is seen.
-* BUSY is the OR of a pending request, a resynchronization still awaited, the message's busy bit, and a message start
-  toggle that differs from the expected one.
-* Every message updates the pair count and sets FILL_ERROR when its fill-error toggle differs from the last one.
-* While a request is pending, messages update nothing else. Otherwise a message sets DONE when its DONE toggle differs
-  from the last one used.
-* ``hresetn``, or the core's reset seen through the synchronizer, sets the resynchronization flags. The next message
-  then copies its fill-error toggle without setting FILL_ERROR, the next message used copies its other toggles without
-  setting DONE, and each clears its flag.
+* BUSY is the OR of a pending request, CORE_RESET, a resynchronization still awaited, the message's busy bit, and a
+  message start toggle that differs from the expected one.
+* Every message updates the pair count, and sets DONE or FILL_ERROR when its DONE or fill-error toggle differs from the
+  last message's. A DONE toggle that flips while a request is pending belongs to the layer that the request starts,
+  since START is taken only while BUSY reads 0.
+* While a request is pending, messages do not update busy or the start toggle, since theirs may predate the request.
+* ``hresetn`` sets the two resynchronization flags. The next message then copies its DONE and fill-error toggles
+  without setting DONE or FILL_ERROR, and the next message used copies its start toggle into the expected one; each
+  clears its flag.
+* A core reset sets no flag. The toggles still count each completion and each dropped beat once, whether the message
+  that carries it crosses before, during or after the reset, and CORE_RESET holds BUSY at 1 in whichever order it and
+  the core's first message after the release arrive.
 
 Floorplan
 ---------
