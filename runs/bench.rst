@@ -63,3 +63,47 @@ no.    mutant                                             why no defined output 
 108    lane 2 ``bm_flight`` counts at START               at START no bitmap request is in flight, so the count is
                                                           unchanged
 =====  =================================================  ==========================================================
+
+Reset tests (ac35bc2)
+---------------------
+
+The ``core_reset`` run goes on, after its own steps, with four tests of the resets on six more layers of its case
+(``model/swd_model.py``, ``reset_layers``), in a process of its own:
+
+* START whose write completes half a clk period after ``rst_n`` falls, ``rst_n`` low for 20 cycles, at C = 1, 2 and 3
+  (P = 3, 1 and 1, one beat a chunk): the layer runs after the release, DONE and ``irq`` rise, and STATUS then reads
+  CORE_RESET_SEEN alone.
+* ``rst_n`` falling 1 to 12 cycles after the edge that takes the last pair of a C = 7, P = 2 layer, low for 3 to 40
+  cycles: DONE is set after the release. ``rst_n`` falling 7 to 15 cycles after a beat to 0x600 is taken under a
+  C = 64, P = 8 layer on every lane: FILL_ERROR is set after the release.
+* ``rst_n`` at six points of the clk period in a C = 1, P = 100 layer whose every beat ends its pass and has pairs,
+  with ``pair_ready`` high or random: at no edge does a lane show ``pair_last`` without ``pair_valid``. The run's
+  general check of the reset outputs now holds ``pair_last`` to the same edges as ``pair_valid``.
+* 24 ``rst_n`` pulses of 0.2, 0.482 and 0.85 ns, starting 0.49 to 2.50 ns after an ``hclk`` edge, every other one 14 to
+  20 cycles after a beat to 0x600 (a FILL_ERROR message crossing): CORE_RESET_SEEN is set, BUSY falls, and FILL_ERROR
+  reads 1 exactly after the dropped beats.
+* Ten overlaps of ``rst_n`` for two clk periods, 0 to 9 cycles after the START of a layer with no lane, with
+  ``hresetn`` for one ``hclk`` cycle about 2 ns after ``rst_n`` falls: BUSY falls after both releases and is still 0
+  100 cycles later, and a new START then runs to DONE.
+
+Each test was run alone, on the RTL before the repair (ac35bc2's parent) and on ac35bc2, from a scratch copy of the
+bench that selects one test (Verilator, ``-O0``):
+
+===================================  ==============================================================  ==========
+test                                 first failure on the RTL before the repair                       ac35bc2
+===================================  ==============================================================  ==========
+START through the core reset         no ``irq`` for the C = 1 layer in 400 ``hclk`` cycles; STATUS   pass
+                                     0x10, BUSY clear before its DONE
+completion and drop before rst_n     DONE 0 after ``rst_n`` 1 to 12 cycles after the last pair (6     pass
+                                     of 12 steps), FILL_ERROR 0 after the dropped beat (5 of 9)
+pair_last in reset                   every lane shows ``pair_last`` without pairs in the first cycle  pass
+                                     of the core reset
+short rst_n pulses                   BUSY still 1 (STATUS 0x11) after a 0.85 ns pulse 2.254 ns after  pass
+                                     an ``hclk`` edge, and for good after it
+reset overlap                        overlap 2: BUSY 1 again after both resets (STATUS 0x13), START   pass
+                                     refused
+===================================  ==============================================================  ==========
+
+The function sign-off on 58bc2dd (``signoff run --only lock,design,bench,coverage,mutants -j 3``): bench 16 of 16,
+coverage 100% of 731 lines and 275 branches, mutants 93% (28 of 30) and 80% of control logic (16 of 20), the same six
+survivors as above. The ``core_reset`` run now takes about 18,000 cycles.

@@ -19,7 +19,7 @@ FIRST_STRAP = {"VSS": CORE_MARGIN + 2.0 + 0.5, "VDD": CORE_MARGIN + 2.0 + 5.4 + 
 ROW_PITCH = 21.6
 FIRST_ROW = 10.8
 BUMP_PITCH = 43.2
-DIE = (150.12, 194.94)      # outline at the RTL freeze
+DIE = (149.58, 194.40)      # outline of run six-5 (runs six-1 to six-4: 150.12 x 194.94, the same points)
 EDGE = 3.0                  # no point this close to the core's edge
 
 
