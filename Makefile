@@ -256,11 +256,19 @@ MODEL_MAX_TRANSITION := 320
 # The constraints' input driver, from the kit's cell library of each corner. The clock pins get the
 # capacitance into which it has the delay that it has into the block's clock nets.
 MODEL_DRIVER := BUFx4_ASAP7_75t_R
-# A lumped input capacitance stands for a resistive net only approximately: on the routed database
-# with a guard band of 1 ps, the top level read up to 2.1 ps more hold slack at TT than the flat
-# block (scan_in[10], 20 fF and 15 ps of wire to its first load), 3.1 ps before the guard band.
-# Every check and late delay of the models is 2 ps longer, and every early delay 2 ps shorter.
-MODEL_GUARD_PS := 2
+# A lumped input capacitance stands for a resistive net only approximately: on run six-5's routed
+# database the top level read up to 4.0 ps more hold slack at TT than the flat block before the
+# guard band (scan_in[15], 18.5 fF of net with a long wire to the repeater that is its first load).
+# Every check and late delay of the models is 3 ps longer, and every early delay 3 ps shorter.
+# The models are written again when the guard band changes (guard.txt keeps its value).
+MODEL_GUARD_PS := 3
+
+$(HANDOFF_MODEL)/guard.txt: FORCE
+	@mkdir -p $(HANDOFF_MODEL)
+	@echo $(MODEL_GUARD_PS) | cmp -s - $@ || echo $(MODEL_GUARD_PS) > $@
+
+.PHONY: FORCE
+FORCE:
 KIT_CORNER_slow := SS
 KIT_CORNER_typ := TT
 KIT_CORNER_fast := FF
@@ -281,7 +289,7 @@ $(HANDOFF_MODEL)/$(1)_$(2)_arcs.txt: $(HANDOFF_MODEL)/$(1)_$(2)_boundary.txt $(H
 	  SWD_HANDOFF_PORT_SPEF=$(HANDOFF_MODEL)/ports.spef
 
 $(HANDOFF)/$(LIB_PREFIX_$(1))_$(2).lib $(HANDOFF)/$(LIB_PREFIX_$(1))_$(2)_early.lib &: \
-  $(HANDOFF_MODEL)/$(1)_$(2)_arcs.txt scripts/write_liberty_model.py
+  $(HANDOFF_MODEL)/$(1)_$(2)_arcs.txt scripts/write_liberty_model.py $(HANDOFF_MODEL)/guard.txt
 	scripts/write_liberty_model.py $(HANDOFF_MODEL)/$(1)_$(2)_boundary.txt $(HANDOFF_MODEL)/$(1)_$(2)_arcs.txt \
 	  --late $(HANDOFF)/$(LIB_PREFIX_$(1))_$(2).lib --early $(HANDOFF)/$(LIB_PREFIX_$(1))_$(2)_early.lib \
 	  --voltage $(MODEL_VOLTAGE_$(2)) --temperature $(MODEL_TEMPERATURE_$(2)) --max-transition $(MODEL_MAX_TRANSITION) \
