@@ -4,15 +4,12 @@ Spurfowl-SWD integration notes
 Spurfowl-SWD is the sparse weight decoder in front of one NPU core's MAC array, hardened flat as ``swd_top`` on ASAP7 at
 1.06 GHz. It has six lanes and sends up to 24 weight-activation pairs a cycle. Its ten SRAMs sit along the south edge,
 and the process monitor's keep-out takes its northeast corner. The behaviour at the ports and the register map are in
-the Spurfowl-SWD interface document. The figures below name run six-2; release 1.0 is run six-3's database, which a
-clean-clone ``make signoff`` rebuilt equal to six-2's byte for byte, so they hold for it too. Release 1.1 keeps that
-layout (run six-4 rebuilt it with the same LEF abstract and sign-off figures) and replaces the timing models; the
-figures of Timing models name run six-4.
+the Spurfowl-SWD interface document. The figures below name run six-5, the layout of release 1.2.
 
 Outline
 -------
 
-The outline of run six-2 is a die of 150.12 x 194.94 um (29,264 um2), 1.3 times as tall as it is wide, with the core
+The outline of run six-5 is a die of 149.58 x 194.40 um (29,078 um2), 1.3 times as tall as it is wide, with the core
 1.08 um inside it. Coordinates below are in um from the die's southwest corner. Signals use M1 to M7, and M8 and M9 carry
 only the block's supply mesh, whose M8 straps leave the tracks between them free.
 
@@ -21,7 +18,7 @@ Ports by edge
 
 Pins sit at least two routing tracks apart, on M5 on the north edge and on M4 on the east and west edges (the flow's
 ``IO_PLACER_V`` and ``IO_PLACER_H``). Each group takes a range of its edge, and the placer orders the pins within it.
-The ranges are those of run six-2.
+The ranges are those of run six-5.
 
 .. list-table::
    :header-rows: 1
@@ -34,33 +31,33 @@ The ranges are those of run six-2.
      - Ports
    * - North
      - M5
-     - x 1.00 to 119.12
+     - x 1.00 to 118.58
      - 130
      - ``act_valid``, ``act_ready``, ``act_data[127:0]``
    * - East
      - M4
-     - y 86.20 to 168.94
+     - y 86.20 to 168.40
      - 415
      - ``pair_valid[23:0]``, ``pair_data[383:0]``, ``pair_last[5:0]``, ``pair_ready``
    * - West
      - M4
-     - y 87.20 to 143.36
+     - y 87.20 to 143.07
      - 141
      - ``fill_valid``, ``fill_ready``, ``fill_addr[10:0]``, ``fill_data[127:0]``
    * - West
      - M4
-     - y 143.36 to 178.81
+     - y 143.07 to 178.34
      - 89
      - ``hclk``, ``hresetn``, ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``,
        ``hwdata[31:0]``, ``hready``, ``hreadyout``, ``hrdata[31:0]``, ``hresp``, ``irq``
    * - West
      - M4
-     - y 178.81 to 193.94
+     - y 178.34 to 193.40
      - 38
      - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[16:0]``, ``scan_out[16:0]``
 
 The activation pins stop 1 um short of the keep-out, and the pair pins run from 1 um above the SRAM block up to 1 um
-below the keep-out, 82.7 um of edge where 40 um would do at two M4 tracks a pin. On the west edge the three groups share
+below the keep-out, 82.2 um of edge where 40 um would do at two M4 tracks a pin. On the west edge the three groups share
 the edge above the SRAM block in proportion to their pins, fill lowest and nearest the banks. ``flow/pins.tcl`` derives
 the ranges from the outline and the placed SRAMs, and the flow's pin placement log reports them in its ``FLW-0923``
 lines.
@@ -214,12 +211,12 @@ The block assumes of the logic outside these budgets:
 Power
 -----
 
-VDD and VSS are pins on M9: vertical straps 2.0 um wide over the full height of the core, each rail repeating every
-10.8 um and the two rails 5.4 um apart. Below them the block has M8 straps, M7 landing straps, M5 and M6 straps over the
-cells and SRAMs and the M1 and M2 cell rails. The M8 straps are horizontal, 2.0 um wide, each rail repeating every
-10.8 um, 18 of each, from x = 7.48 to 149.88; the 3.4 um between neighbouring straps are free. The top level connects its
-grid to the M9 straps, may route signals over the block on M8 between the straps (the LEF abstract obstructs only the
-straps there), and routes none over it on M9.
+VDD and VSS are pins on M9: vertical straps 2.0 um wide over the full height of the core, each rail repeating every 10.8
+um and the two rails 5.4 um apart. Below them the block has M8 straps, M7 landing straps, M5 and M6 straps over the
+cells and SRAMs and the M1 and M2 cell rails. The M8 straps are horizontal, 2.0 um wide, each rail repeating every 10.8
+um, 18 of each, one rail's from x = 2.08 to 144.48 and the other's from 7.48 to 139.08 in run six-5; the 3.4 um between
+neighbouring straps are free. The top level connects its grid to the M9 straps, may route signals over the block on M8
+between the straps (the LEF abstract obstructs only the straps there), and routes none over it on M9.
 
 The static drop limit is 3% of the supply on each rail, from the supply bumps to every cell and SRAM pin, and the
 block's drop adds to that of the grid above it. The block is analysed fed only at a bump array over its M9 straps (one
@@ -231,22 +228,22 @@ top level that feeds the block less densely than that array adds drop inside the
    :header-rows: 1
 
    * - Rail
-     - Block's drop, run six-2
+     - Block's drop, run six-5
      - Left for the SoC's grid
    * - VDD
-     - 1.42% (9.97 mV at TT)
-     - 1.58%
+     - 1.43% (9.98 mV at TT)
+     - 1.57%
    * - VSS
-     - 1.19% (8.35 mV at TT)
-     - 1.81%
+     - 1.20% (8.37 mV at TT)
+     - 1.80%
 
 These figures rest on the SRAM's typical-only model and the planned 4 mW a macro, so they are estimates.
 
 Keep-out
 --------
 
-The NPU's process monitor and thermal diode take 30 x 25 um at the block's northeast corner, from (120.12, 169.94) to
-(150.12, 194.94) in run six-2. The block leaves it free of cells, macros, placement rows and pins, and draws M1 to M3
+The NPU's process monitor and thermal diode take 30 x 25 um at the block's northeast corner, from (119.58, 169.40) to
+(149.58, 194.40) in run six-5. The block leaves it free of cells, macros, placement rows and pins, and draws M1 to M3
 obstructions over it, so the sensor ring may use M1 to M3 there. M4 to M7 over the keep-out remain the block's signal
 layers, and its supply straps on M5 to M9 cross it. The LEF abstract shows the opening: its obstructions below M4
 (M1 to M3 and the threshold implant layers) leave the keep-out out.
@@ -257,8 +254,8 @@ Scan and test mode
 Every flop is a muxed-D scan flop except the two of the core reset synchronizer, which have an asynchronous reset and
 are left out. After global placement, ``flow/scan_stitch.tcl`` stitches the flops by location into 16 balanced chains
 on ``clk`` (``scan_in[15:0]`` to ``scan_out[15:0]``) and one on ``hclk`` (``scan_in[16]`` to ``scan_out[16]``). No chain
-crosses a clock domain, and none ends on a synchronizer's first stage. In run six-2 the ``clk`` chains hold 788 or 789
-flops each and the ``hclk`` chain 308, so a full load takes 789 shift cycles. In the RTL the chains are not yet stitched
+crosses a clock domain, and none ends on a synchronizer's first stage. In run six-5 the ``clk`` chains hold 788 or 789
+flops each and the ``hclk`` chain 307, so a full load takes 789 shift cycles. In the RTL the chains are not yet stitched
 and ``scan_out`` is tied low.
 
 Test mode is ``scan_en`` = 1 and ``test_mode`` = 1 with both clocks at 100 MHz, as in the ``shift`` constraints
@@ -374,14 +371,14 @@ What the models carry:
   the delay with an ideal edge of the same transition, mean of rise and fall. For a clock pin it is the rising clock's
   arrival at the reference register with the driver, less that with an ideal edge, since the clock's edge matters where
   it reaches the registers; the driver's delay into the lumped load is then counted with the change of the tree's
-  arrival that the load's own transition makes, as the models' tables give it. On run six-4's database the clock pins
-  get 8.4 of their nets' 9.7 fF (``clk``) and 8.4 of 9.5 fF (``hclk``) at SS and 7.4 of 10.2 and 7.0 of 9.7 fF at FF,
+  arrival that the load's own transition makes, as the models' tables give it. On run six-5's database the clock pins
+  get 7.7 of their nets' 9.7 fF (``clk``) and 7.5 of 8.4 fF (``hclk``) at SS and 6.6 of 10.2 and 6.5 of 8.7 fF at FF,
   and the data inputs 0.58 to 1.00 of their nets' capacitance. An input that drives no pin, or that the mode holds
   constant, keeps its net's.
-* Guard band: every setup, recovery, hold and removal arc is 2 ps longer and every late delay 2 ps longer, every early
-  delay 2 ps shorter, than the characterized figure. Without it the top level read up to 3.1 ps more slack than the
-  flat block (hold of ``scan_in[10]`` at TT, an input of 20 fF with 15 ps of wire to its first load), which the lumped
-  capacitance does not follow exactly.
+* Guard band: every setup, recovery, hold and removal arc is 3 ps longer and every late delay 3 ps longer, every early
+  delay 3 ps shorter, than the characterized figure. Without it the top level read up to 4.0 ps more slack than the
+  flat block (hold of ``scan_in[15]`` at TT, an input net of 18.5 fF with a long wire to the repeater that is its
+  first load), which the lumped capacitance does not follow exactly.
 * Clock pins: the tree's earliest and latest arrival at the block's registers (``min_clock_tree_path`` and
   ``max_clock_tree_path``).
 
@@ -391,7 +388,7 @@ block's registers (see Port budgets). A top level that sets the budgets as the b
 arrival at the reference register that sign-off uses, late for maximum delay and early for minimum delay, to each
 input delay, and subtracts it from each output delay. The check does exactly that, with the figures below.
 
-The arrival at the reference registers of run six-4's database, the same in both modes (from the boundary sessions;
+The arrival at the reference registers of run six-5's database, the same in both modes (from the boundary sessions;
 the mean arrival at all registers, which the budgets are set against, is beside it):
 
 .. list-table::
@@ -403,28 +400,28 @@ the mean arrival at all registers, which the budgets are set against, is beside 
      - Mean arrival at the registers (ps)
    * - SS
      - ``clk``
-     - 363.0, 312.3
-     - 337.7
+     - 374.9, 328.7
+     - 351.8
    * - SS
      - ``hclk``
-     - 132.9, 115.1
-     - 124.0
+     - 128.3, 110.8
+     - 119.6
    * - TT
      - ``clk``
-     - 268.8, 235.2
-     - 252.0
+     - 280.0, 245.4
+     - 262.7
    * - TT
      - ``hclk``
-     - 97.0, 84.1
-     - 90.5
+     - 93.4, 80.7
+     - 87.0
    * - FF
      - ``clk``
-     - 218.4, 190.4
-     - 204.4
+     - 227.5, 199.6
+     - 213.5
    * - FF
      - ``hclk``
-     - 76.8, 66.8
-     - 71.8
+     - 73.9, 64.1
+     - 69.0
 
 How they were made. ``write_timing_model`` writes no derates, scalar checks and no pin limits, so the models are
 written by the project's own generator from the timer's own figures: for each mode and corner, one OpenROAD session
@@ -448,7 +445,7 @@ What the models leave out, for the top level to add:
 * Power: the models carry no power tables.
 * ``test_mode`` has no arc in either mode: the constraints hold it by case analysis.
 
-Agreement with the flat block (run six-4, ``make check-liberty-agreement``; ``runs/timing_models.rst``): the top
+Agreement with the flat block (run six-5, ``make check-liberty-agreement``; ``runs/timing_models.rst``): the top
 level's slack minus the flat block's, over every port, is
 
 .. list-table::
@@ -458,18 +455,18 @@ level's slack minus the flat block's, over every port, is
      - ``func``
      - ``shift``
    * - SS, setup
-     - -5.1 to -1.5 ps
-     - -5.1 to -1.5 ps
+     - -9.4 to -2.5 ps
+     - -9.4 to -2.5 ps
    * - TT, setup and hold
-     - -4.4 to +1.1 ps
-     - -4.4 to +1.1 ps
+     - -6.5 to +1.0 ps
+     - -6.5 to +1.0 ps
    * - FF, hold
-     - -2.2 to +0.4 ps
-     - -2.2 to +0.4 ps
+     - -3.1 to -0.5 ps
+     - -3.1 to -0.5 ps
 
 within the bounds of +2 and -15 ps. The first release's models, judged the same way, read up to 33 ps too much setup
 slack at SS on ``fill_valid`` and 11 ps too much hold slack at FF on ``pair_ready`` (``make test-liberty-agreement``).
 The flat block's figures are the project's own timing of the routed block with the flow's extraction, which gives
-sign-off's: +29.3 ps of setup at SS on ``fill_valid``, +149.9 ps at TT and +214.0 ps at FF.
+sign-off's: +23.5 ps of setup at SS on ``pair_ready``, +151.0 ps at TT and +217.3 ps at FF on ``fill_valid``.
 
 The TT models read the kit's typical cells with the SRAM's one view.

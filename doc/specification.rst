@@ -438,7 +438,8 @@ they count as placeable area. The outline step solves these for the die and reco
 the 10,150 um2 of cells of the six-lane trial synthesis (9,208 um2 before the scan flops) the core needs about 28,450
 um2, and the die comes to about 150 x 195 um (29,100 to 29,400 um2 as the sizes snap to sites and rows). The sign-off
 goals hold the die to at most 30,000 um2. In run six-1, 10,180 um2 of cells with scan flops gave a die of 150.12 x
-194.94 um (29,264 um2) at 52.0% of the free area.
+194.94 um (29,264 um2) at 52.0% of the free area, and in run six-5, 10,149 um2 gave 149.58 x 194.40 um (29,078 um2) at
+52.3%.
 
 * The ten SRAMs form a block along the south edge, two rows of facing pairs. In each pair the low half is mirrored, so
   that both pin edges face one channel of about 6 um, which holds the pin escapes and hold buffers. Three pairs take

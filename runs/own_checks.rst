@@ -1,6 +1,14 @@
 Scan shift, four-state and SLVT checks
 ======================================
 
+Run six-5 (release 1.2, ``make signoff THREADS=12`` on 9ab622e, ``six5.rst``): scan shift 17 of 17 chains, 12,928
+scan flops (140 s), 0 unknown of 568 four-state samples, 9.4% SLVT (7,409 of 78,597 standard cells), every floorplan
+target (outline 149.58 x 194.40 um, aspect 1.300, placed cells 52.8% of the free 19,412 um2, bitmap banks end at 80.01
+um, west of ``nz2`` at 80.03 um), the Liberty agreement check in both modes at SS, TT and FF, the LEF abstract writer
+refusing the copy without an M8 strap, and each bad-input test failing as it must (``timing_models.rst``). The first
+``make signoff`` of the run, on 0df563e, failed only the agreement check, on one port, which led to the 3 ps guard
+band.
+
 Run six-4 (release 1.1's ``make signoff THREADS=8``, ``six4.rst``) gave the figures below again on a database with
 the same sign-off figures: scan shift 17 of 17 chains (229 s), 0 unknown of 568 four-state samples, 9.1% SLVT, every
 floorplan target, the LEF abstract writer refusing the copy without an M8 strap, and each bad-input test failing as

@@ -15,7 +15,9 @@ empty build folder, ``THREADS=8`` to the clock tree and 10 from global route on.
 fill fix and a fanout limit in the flow's constraints), built stage by stage in the same way. Run six-3 is one
 ``make signoff THREADS=8`` from a clean clone of b277a90 (the same RTL and flow), whose databases equal six-2's. Run
 six-4 is the same flow from a clean clone of 3ccafdc, signed off after the clone was moved on to release 1.1's
-b4a2d34, which changed only the hand-off timing models and their checks.
+b4a2d34, which changed only the hand-off timing models and their checks. Run six-5 is ``make gds THREADS=12`` from a
+clean clone of ac35bc2 (the repaired resets), signed off with ``make signoff THREADS=12`` after the clone was moved on
+to 0df563e, which added the bench's reset tests, documents and the new views.
 
 .. list-table::
    :header-rows: 1
@@ -265,3 +267,30 @@ b4a2d34, which changed only the hand-off timing models and their checks.
      - 0
      - 0
      - 10,747 (78,583 cells)
+   * - six-5 placement (``six5.rst``)
+     - ac35bc2
+     - ``make gds THREADS=12`` from a clean clone: placement, ideal clocks
+     - +47.4
+     - 0
+     - -
+     - -
+     - -
+     - 10,250 (77,613 cells)
+   * - six-5 global route
+     - ac35bc2
+     - clock tree, global route and repair
+     - +1.2
+     - 0
+     - +14.6
+     - 0
+     - -
+     - 10,731 (78,597 cells)
+   * - six-5 final (``six5.rst``, ``signoff.rst``)
+     - ac35bc2, then 9ab622e
+     - detailed route (0 violations, 36 min), final report, GDS, views, ``make signoff THREADS=12``: SIGNOFF PASS, own checks pass with the 3 ps guard band
+     - +23.5 (sign-off)
+     - 0
+     - +4.9 (sign-off)
+     - 0
+     - 0
+     - 10,731 (78,597 cells)

@@ -1,5 +1,35 @@
-Timing models of release 1.1
-============================
+Timing models of releases 1.1 and 1.2
+=====================================
+
+Release 1.2 (run six-5)
+-----------------------
+
+Release 1.2's models are written by the same scripts from run six-5's final database (``six5.rst``). With the 2 ps
+guard band of release 1.1 the agreement check failed once, in both modes at TT: hold of ``scan_in[15]``, Liberty
+57.2 ps against the flat block's 55.2 ps, +2.0 ps against the +2 ps bound; every other port was within +0.5 ps above.
+The input's net holds 18.5 fF with a long wire to a repeater, its first load, and the lumped capacitance that stands
+for it gives the top level 4.0 ps more hold slack than the flat block before the guard band (3.1 ps was the largest on
+release 1.1's layout, ``scan_in[10]``). The guard band is now 3 ps (``MODEL_GUARD_PS``, bd92a95); the bounds are
+unchanged. With it, ``make check-liberty-agreement`` on run six-5's database reads, as the top level's slack minus
+the flat block's over every port:
+
+===========================  ====================  ====================
+corner, judged analyses      ``func``              ``shift``
+===========================  ====================  ====================
+SS, setup                    -9.4 to -2.5 ps       -9.4 to -2.5 ps
+TT, setup and hold           -6.5 to +1.0 ps       -6.5 to +1.0 ps
+FF, hold                     -3.1 to -0.5 ps       -3.1 to -0.5 ps
+===========================  ====================  ====================
+
+The most pessimistic port is ``scan_in[13]`` at SS setup (-9.4 ps), the most optimistic ``scan_in[15]`` at TT hold
+(+1.0 ps). The ``shift`` models of release 1.2 carry ``rst_n``'s combinational arcs to ``pair_last`` as well, since
+the core reset now gates it. ``make test-liberty-agreement`` on the same database: the first release's models fail
+every comparison (673 to 1,420 ports over the bounds) and the current SS model passes.
+
+The rest of this note is the record of release 1.1 on run six-4's database.
+
+Release 1.1 (run six-4)
+-----------------------
 
 The hand-off Liberty models of release 1.0 were written by ``write_timing_model``: no on-chip variation, scalar
 setup and hold checks, one delay per output arc and no pin limits. Release 1.1 replaces them with models that the
